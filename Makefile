@@ -296,7 +296,7 @@ OWN_CHECKS := check-floorplan check-floorplan-cases check-scan check-xcheck chec
 .PHONY: signoff
 signoff: views
 	@failed=""; \
-	$(SIGNOFF) run signoff/cell_switch.toml --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/cell_switch.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RESULTS)/3_place.odb || failed="$$failed $$check"; \
 	done; \

@@ -68,8 +68,9 @@ took 39 minutes with 4 threads (`NUM_CORES=4 SIGNOFF_JOBS=4`) on a machine share
     make signoff
 
 It builds every stage to GDS and the hand-off views, runs `signoff run signoff/cell_switch.toml` in
-full, and then the project's own checks on the final database. It takes several hours. Start it on
-an empty `build/`.
+full with `--record` (so `runs/signoff.csv` takes the run's figures), and then the project's own
+checks on the final database. It takes several hours. Start it on an empty `build/`, for example
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=8`.
 
 | target | what it does |
 |---|---|
