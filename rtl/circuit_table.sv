@@ -44,7 +44,7 @@ module circuit_table
   typedef logic [ENTRY_BITS-1:0] entry_t;
 
   // Entry 0 is never a circuit and has no storage
-  logic [CIRCUITS-1:1] table_bits [ENTRY_BITS];
+  logic [ENTRY_BITS-1:0][CIRCUITS-1:1] table_bits;
 
   logic [15:0]               index_a_high;
   logic [15:0]               index_a_low;
