@@ -912,6 +912,22 @@ the corner pin. Its 42 µm height leaves a middle band of about 58 µm. The sout
 edge carries 8 x 70 = 560 pins along 285 µm, a pitch of 0.51 µm, or about ten
 M5 tracks per pin.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4898023 with this outline: a die of 289.44 x
+146.88 µm (42,513 µm²) and a core of 285.12 x 142.56 µm (40,647 µm²). An RTL
+change after the freeze needs a reason from a report, a failing test or a
+check, and is listed here with that reason.
+
+The last change before the freeze came from the rtl check of sign-off, which
+reads the RTL with Yosys. The circuit table's entry bits were declared as an
+unpacked array, which that reader maps as a memory with one write port for
+each of the 2,805 bits. Its process grew past 40 GB and was stopped twice (run
+7). The bits are now a packed array of the same shape, so they are read as
+flip-flops. The same read steps, run by hand on the changed RTL, took 51 s and
+1.6 GB. The bench, design and coverage checks of sign-off pass on the change.
+
 SRAM read path
 --------------
 

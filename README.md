@@ -44,6 +44,19 @@ could not be measured. `runs/run7_routed.rst` gives the figures and the causes.
 
 What is open is listed in `signoff/pending` with its figure. The design is not signed off.
 
+## RTL freeze
+
+The RTL is frozen at commit 4898023, the last change to `rtl/`, which declares the circuit table's
+bits as a packed array so that the rtl check can read the RTL (see the specification, RTL freeze).
+From then on an RTL change needs a reason from a report, a failing test or a check, given in its
+commit and in the specification. The
+outline at freeze follows from the first synthesis at 53% starting utilization and 2:1:
+
+| outline | width (µm) | height (µm) | area (µm²) |
+|---|---|---|---|
+| die | 289.44 | 146.88 | 42,513 |
+| core | 285.12 | 142.56 | 40,647 |
+
 ## Tools
 
 You need these on the machine:
