@@ -44,8 +44,7 @@ SYNTH_INPUTS := $(SDC_FILE)
 FLOORPLAN_INPUTS := flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_enable.tcl
 PLACE_INPUTS := flow/global_place.tcl flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
-ROUTE_INPUTS := flow/global_route.tcl
-ECO_INPUTS := flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
+ROUTE_INPUTS := flow/global_route.tcl flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
 FINISH_INPUTS := flow/supply_rc.tcl
 
 define digest
@@ -64,7 +63,6 @@ $(call digest,floorplan,$(FLOORPLAN_INPUTS),Placement)
 $(call digest,place,$(PLACE_INPUTS),Clock tree)
 $(call digest,cts,$(CTS_INPUTS),Routing)
 $(call digest,route,$(ROUTE_INPUTS),Finish)
-$(call digest,eco,$(ECO_INPUTS),end of file)
 $(call digest,finish,$(FINISH_INPUTS),end of file)
 
 # Synthesis
@@ -127,33 +125,21 @@ $(STAMPS)/cts: $(STAMPS)/place $(DIGESTS)/cts
 .PHONY: route
 route: $(STAMPS)/route
 
+# Global route, then the ECO ahead of detailed routing
+# A shift-mode session on the globally routed database sizes the reset delay chains, and the detailed-route step
+# makes every change (flow/eco.tcl) before it routes.
 $(STAMPS)/route: $(STAMPS)/cts $(DIGESTS)/route
 	$(ORFS) clean_route
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_1_eco_shift
 	$(ORFS) route
-	touch $@
-
-# ECO on the routed database
-# The routed database is kept as 5_4_routed.odb, so that a changed ECO starts again from it. The shift-mode session
-# sizes the reset delay chains, and the second session makes every change and routes it incrementally.
-ECO_ENV = ECO_SHIFT_SDC=$(SOURCE)/constraints/shift.sdc ECO_DELAY_PROC=$(SOURCE)/flow/eco_delay.tcl
-
-.PHONY: eco
-eco: $(STAMPS)/eco
-
-$(STAMPS)/eco: $(STAMPS)/route $(DIGESTS)/eco
-	if [ ! -f $(RESULTS)/5_4_routed.odb ] || [ $(STAMPS)/route -nt $(RESULTS)/5_4_routed.odb ]; then \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb; fi
-	rm -f $(RESULTS)/5_5_eco_shift.tcl $(RESULTS)/5_5_eco.odb
-	$(ORFS) $(ECO_ENV) run RUN_SCRIPT=$(SOURCE)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
-	$(ORFS) $(ECO_ENV) run RUN_SCRIPT=$(SOURCE)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # Fill, final report and GDS
 .PHONY: finish
 finish: $(STAMPS)/finish
 
-$(STAMPS)/finish: $(STAMPS)/eco $(DIGESTS)/finish
+$(STAMPS)/finish: $(STAMPS)/route $(DIGESTS)/finish
 	$(ORFS) clean_finish
 	$(ORFS) finish
 	mkdir -p $(VIEWS)

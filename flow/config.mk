@@ -77,6 +77,9 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SHIFT_SDC = $(SOURCE_DIR)/constraints/shift.sdc
+export ECO_DELAY_PROC = $(FLOW_DIR)/eco_delay.tcl
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

@@ -1,94 +1,56 @@
-# Routed-database ECO
+# Changes ahead of detailed routing
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_routed.odb 5_route.sdc
+# Detailed routing of a routed database reroutes every net here, so the changes go in after global routing, on wire
+# estimates, and detailed routing then runs once.
 source $::env(ECO_DELAY_PROC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# Extract the routed wires for each corner
-remove_fillers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_before.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set micron [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Note the cells before the changes
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Size up clock leaves whose sinks see slow edges
-# The clock slew limit of 60 ps stands at TT. These edges read about a tenth slower at SS, so a leaf is sized up
-# where a sink sees more than 60 ps at the slow corner.
-set larger {BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Choose the clock leaves to size up
+# The TX leaves each drive 70 launch flip-flops, and their sinks saw 77 to 88 ps at SS once routed (run 7), so every
+# one is sized up. An RX leaf is sized up where the estimate already gives a sink over 50 ps at the slow corner.
 set resize {}
-foreach pattern {clk_core_tx_buffer_* rx_fclk*_leaf_buffer_*} {
-  foreach inst [get_cells $pattern] {
-    set output [get_pins -of_objects $inst -filter "direction==output"]
-    set worst 0
-    foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-      foreach edge {rise fall} {
-        set slew [get_property $sink slew_max_$edge]
-        if {$slew ne "" && $slew > $worst} {
-          set worst $slew
-        }
+foreach inst [get_cells clk_core_tx_buffer_*] {
+  lappend resize [get_full_name $inst]
+}
+foreach inst [get_cells rx_fclk*_leaf_buffer_*] {
+  set output [get_pins -of_objects $inst -filter "direction==output"]
+  set worst 0
+  foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $sink slew_max_$edge]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
       }
     }
-    set master [get_property $inst ref_name]
-    if {$worst > 60.0 && [dict exists $larger $master]} {
-      puts [format "%s: %s to %s, sink slew %.1f ps" [get_full_name $inst] $master [dict get $larger $master] $worst]
-      lappend resize [list [get_full_name $inst] [dict get $larger $master]]
-    }
+  }
+  if {$worst > 50.0} {
+    puts [format "%s: sink slew %.1f ps" [get_full_name $inst] $worst]
+    lappend resize [get_full_name $inst]
   }
 }
 
-# Find the endpoints that come within 3 ps of a hold miss
-# The resizer would judge hold on its own wire estimates here, which read tens of picoseconds away from the routed
-# wires, so each endpoint gets one delay stage by hand where setup leaves room for it.
-set hold_pins {}
-set near {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 3.0] {
-  set endpoint [get_property $path endpoint]
-  lappend near [list [get_full_name $endpoint] [get_property $endpoint is_port] [get_property $path slack]]
-}
-foreach endpoint $near {
-  lassign $endpoint name is_port slack
-  if {$is_port} {
-    puts "$name: hold $slack ps at a port, left"
-    continue
-  }
-  set setup [get_property [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner slow] 0] slack]
-  if {$setup ne "" && $setup < 60.0} {
-    puts "$name: hold $slack ps, setup $setup ps leaves no room, left"
-    continue
-  }
-  puts "$name: hold $slack ps, one delay stage"
-  lappend hold_pins $name
-}
-
-# Make the changes once every decision is taken
-# A changed net loses its extracted wires, so no timing is read from here until the wire estimate.
 global_route -start_incremental
-source $::env(RESULTS_DIR)/5_5_eco_shift.tcl
-foreach change $resize {
-  replace_cell [get_cells [lindex $change 0]] [lindex $change 1]
-}
-set micron [$block getDbUnitsPerMicron]
-foreach name $hold_pins {
-  set pin [get_pins $name]
-  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-  set x [expr {double([lindex $location 0]) / $micron}]
-  set y [expr {double([lindex $location 1]) / $micron}]
-  set index [llength [get_cells -quiet eco_hold_delay_*]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list $x $y] -buffer_name eco_hold_delay_$index -net_name eco_hold_$index
+
+# Insert the shift-mode reset delays
+source $::env(RESULTS_DIR)/5_1_eco_shift.tcl
+
+# Size up the clock leaves
+foreach name $resize {
+  set inst [get_cells $name]
+  set master [get_property $inst ref_name]
+  if {$master eq "BUFx12f_ASAP7_75t_SL" || $master eq "BUFx16f_ASAP7_75t_SL"} {
+    puts "$name: $master to BUFx24_ASAP7_75t_SL"
+    replace_cell $inst BUFx24_ASAP7_75t_SL
+  }
 }
 
 # Buffer scan inputs that reach a flip-flop directly
@@ -103,7 +65,6 @@ foreach port [get_ports scan_in*] {
   }
   if {$direct} {
     set box [$bterm getBBox]
-    set micron [$block getDbUnitsPerMicron]
     set x [expr {double([$box xCenter]) / $micron}]
     set y [expr {double([$box yCenter]) / $micron}]
     set name [string map {[ _ ] ""} [get_full_name $port]]
@@ -113,71 +74,43 @@ foreach port [get_ports scan_in*] {
   }
 }
 
-# Repair slew and capacitance on wire estimates
-# Most misses are long wires from a weak driver, such as the scan-out port buffers, which the estimate shows as well.
+# Repair slew and capacitance
+# The scan-out port buffers drive long wires to the north edge, and a few circuit-table nets end near the limit.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 
 # Legalize the new and changed cells only
-set changed [dict create]
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "[dict size $changed] cells added or resized"
+puts "[llength $changed] cells added or resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
 global_connect
+global_route -end_incremental
 
-# Reroute every net of a changed cell
-set nets [dict create]
-foreach name [dict keys $changed] {
-  set inst [$block findInst $name]
+# Check that every net of a changed cell has route guides
+set unguided 0
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0} {
+      incr unguided
+      puts "no route guide: [$net getName]"
     }
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {$unguided > 0} {
+  error "$unguided nets of changed cells have no route guide"
 }
-puts "[dict size $nets] nets to reroute"
-global_route -end_incremental
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$arguments
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route {*}$arguments
-}
-set violations [detailed_route_num_drvs]
-puts "detailed route: $violations violations"
-if {$violations > 0} {
-  error "the ECO leaves $violations routing violations"
-}
-if {![design_is_routed]} {
-  error "the ECO leaves unrouted nets"
-}
-
-# Fill and write
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

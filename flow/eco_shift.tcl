@@ -1,10 +1,10 @@
 # Shift-mode reset delays
 
-# Size the chains here, with the shift constraints loaded. The routing ECO inserts them with the same procedure.
+# Size the chains here, with the shift constraints loaded. The ECO ahead of detailed routing inserts them with the same procedure.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_routed.odb
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -116,8 +116,8 @@ foreach lane $lanes {
   }
 }
 
-# Write the chains for the routing ECO
-set plan [open $::env(RESULTS_DIR)/5_5_eco_shift.tcl w]
+# Write the chains for the ECO ahead of detailed routing
+set plan [open $::env(RESULTS_DIR)/5_1_eco_shift.tcl w]
 foreach lane $lanes {
   puts $plan [list add_reset_delays $lane [get_full_name [dict get $pins $lane]] [dict get $added $lane]]
 }
