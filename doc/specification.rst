@@ -690,6 +690,16 @@ corners in one session, where a generated clock's latency takes the other
 corner's delays, so it leaves the TX pins out of its own repair. Sign-off and
 the TX skew script time them one corner at a time.
 
+After global routing and ahead of detailed routing, flow/eco.tcl makes the
+changes that the first routed design called for (run 7). Each TX leaf is
+sized up from BUFx12f to BUFx24, because its 70 launch flip-flops saw clock
+edges of 77 to 88 ps at SS. An RX leaf is sized up where the wire estimate
+already gives a sink edge over 50 ps at SS. Scan inputs that reach a scan
+flip-flop directly get a port buffer, and slew is repaired with a 15% margin.
+The reset delay chains of Scan and test go in at the same step. Detailed
+routing then runs once. An ECO on the routed database was tried first, but
+detailed routing rerouted the whole design from it and was stopped.
+
 
 Power
 =====
@@ -778,6 +788,16 @@ flip-flops shifts in 15 µs. No chain ends on a synchronizer's first stage.
 use ICGx* cells behind the ``clock_gate`` wrapper, with the test enable tied to
 test_mode. In the RTL the scan ports stand unconnected and scan_out is tied low
 until the chains are stitched.
+
+In shift mode the bypassed reset synchronizers put rx_rst_n<i> straight onto
+the clk_core reset registers of the elastic buffer's read side. The port is
+timed from the early rx_fclk<i> tree and those registers sit at the end of the
+clk_core tree, so removal missed by 110 to 227 ps (run 7). Each lane's
+read-side branch takes a chain of BUFx2 cells, sized in a shift-mode session
+on the globally routed design (flow/eco_shift.tcl) until removal and hold leave
+25 ps at both corners. On run 7's database that took 11 to 20 stages a lane. In
+functional mode these paths only carry the asynchronous assertion and the
+synchronizer's one-period bound, which the chain leaves far inside.
 
 
 Size

@@ -223,11 +223,17 @@ module cell_switch_tb;
       network_interval = n;
       @(posedge clk_core);
       if (!strobe_drop.exists(n)) begin
-        interval_start <= 1'b1;
+        // Drive the strobe on the falling edge, and stamp the rising edge that registers it
+        // A nonblocking assignment in an initial block is run as a blocking one by the simulator, so a
+        // change at the rising edge races the input flip-flop, and the RTL and the netlist took it a
+        // cycle apart.
+        @(negedge clk_core);
+        interval_start = 1'b1;
+        @(posedge clk_core);
         if (!strobe_shift.exists(n))
           strobe_time[n] = $realtime;
-        @(posedge clk_core);
-        interval_start <= 1'b0;
+        @(negedge clk_core);
+        interval_start = 1'b0;
       end
     end
   end
@@ -259,12 +265,14 @@ module cell_switch_tb;
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     int cycles;
+    // Drive the request on the falling edge
     if ($realtime != reg_free_time)
       @(posedge clk_mgmt);
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    @(negedge clk_mgmt);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
     reg_req_time = $realtime;
     cycles = 0;
     do begin
@@ -279,7 +287,8 @@ module cell_switch_tb;
     reg_ack_time = $realtime;
     repeat (reg_hold_cycles)
       @(posedge clk_mgmt);
-    reg_req <= 1'b0;
+    @(negedge clk_mgmt);
+    reg_req = 1'b0;
     if (reg_abort)
       return;
     cycles = 0;
