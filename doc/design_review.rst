@@ -166,12 +166,13 @@ Review runs
 -----------
 
 The layout runs named above were made on the first routed design (run 7 in the
-run records). Each result is given with its figure, and what misses is listed
-among the open items.
+run records) and again on run 8, the first ``make signoff`` from an empty
+build. Each result is given with its figure, and what misses is listed among
+the open items.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 43 50
+   :widths: 7 38 55
 
    * - finding
      - run
@@ -179,25 +180,32 @@ among the open items.
    * - B1
      - per-lane TX timing at SS and FF, sign-off's output checks and
        scripts/measure_lanes.tcl, one corner a session
-     - open: the TX pins miss by up to 35 ps at SS and 12 ps at FF in
-       sign-off; pin skew -49.4 to +65.0 ps at SS on six lanes, within ±60 ps
-       on every lane at FF
+     - open: the TX pins miss by up to 40.1 ps at SS and 18.5 ps at FF in
+       sign-off (run 7: 35.0 and 11.7 ps); pin skew -55.0 to +70.1 ps at SS
+       with six lanes over ±60 ps, within ±60 ps on every lane at FF
    * - B2
      - clk_core insertion and skew at SS, scripts/measure_clock.tcl
-     - open: 375.3 ps against 350 ps; skew 113.7 ps, set by the register-file
-       read clocks that are tapped ahead on purpose
+     - open: 370.6 ps against 350 ps (run 7: 375.3 ps); skew 121.0 ps, set by
+       the register-file read clocks that are tapped ahead on purpose
    * - B3
      - global-route overflow, the channel mouths included
-     - met: overflow 0 on every layer, 23% usage; detailed route with no
-       violation
+     - met: overflow 0 on every layer, 23.2% usage (run 8); detailed route
+       with no violation in the router's own count, one M3 corner-spacing
+       marker in sign-off
    * - B4
      - power and static IR drop with the bump feed points
-     - not measured: the power workload fails on the final netlist (run 7)
+     - open: 118.6 mW at SS; drop 6.1% on VDD and 7.8% on VSS against 3%
+       (run 8). On copies of run 7's database a denser M8 and M9 mesh gave
+       4.0% and 4.2%, and 1.9% and 2.1% with each bump spread over an assumed
+       16 µm pad
    * - B5
      - SRAM input hold at FF and the hold-buffer count
-     - met at the SRAM inputs: the only functional hold misses at FF are 3
-       scan inputs by up to 1.8 ps; 3,106 hold buffers (2,808 after the
-       clock tree, 298 after global route)
+     - met at the SRAM inputs in run 7 (3 scan inputs missed by 1.8 ps, 3,106
+       hold buffers). Open in run 8: 3,052 hold buffers (2,744 after the clock
+       tree, 308 after global route), and 48 endpoints miss at FF, among them 19
+       scan inputs of TX launch flip-flops by up to 14.2 ps and 24 write inputs of
+       lane 5's register file by up to 7.2 ps, after their clock leaves were
+       sized up
 
 The review also recomputed and found sound the SRAM sizes and paging, the
 buffer bandwidth by alternation, the DDR word format, CRC and mark in one

@@ -700,6 +700,13 @@ The reset delay chains of Scan and test go in at the same step. Detailed
 routing then runs once. An ECO on the routed database was tried first, but
 detailed routing rerouted the whole design from it and was stopped.
 
+In run 8 the larger leaves did not shorten the edges, which the leaf wire over
+the lane sets, and they moved the clock at the far flip-flops by up to 33 ps
+after hold repair had run. Clock slew, functional hold at FF and the RX and TX
+skews came out worse than in run 7. The leaf sizing is therefore to be
+replaced by two TX leaves a lane and smaller RX groups in the clock-tree step,
+where hold repair follows.
+
 
 Power
 =====
@@ -1057,7 +1064,9 @@ edge, with 5% derate on both and 5 ps of leaf skew, is as follows.
 The falling beat at SS comes within 3 ps of the ±60 ps target, because the SDFL
 clock-to-output differs by 12 ps between rising and falling outputs. On the
 routed design (run 7) the pins reach -49.4 to +65.0 ps at SS and -31.6 to +41.7
-ps at FF, so six lanes miss at SS by up to 5 ps.
+ps at FF, so six lanes miss at SS by up to 5 ps. In run 8, with the TX leaves
+sized up to BUFx24 ahead of detailed routing, the pins reach -55.0 to +70.1 ps
+at SS and -35.8 to +48.5 ps at FF, and six lanes miss at SS by up to 10 ps.
 
 Clock insertion
 ---------------
@@ -1075,7 +1084,8 @@ specification's 350 ps. The spatial minimum is set by the corner pin and the
 southwest sinks, about 430 µm apart, and the centred spine adds little to it.
 On the routed design, with the fishbone on M6 and M7, the latest register leaf
 is at 375.3 ps at SS (run 7), so the target is missed by 25 ps and stands
-among the open items.
+among the open items. In run 8 the latest sink is a TX launch flip-flop of
+lane 3 at 370.6 ps.
 
 The SRAM hold check at FF has about 47 ps of clock to output, the SRAM clock
 10 to 50 ps ahead of the register leaves, and 55 ps of hold with the

@@ -84,6 +84,15 @@ read.
      - 0
      - 0 (router), LVS clean
      - 73,901 cells, 11,297 um2, 55.3% utilization
+   * - 8, make signoff from an empty build
+     - 4898023 RTL, 32e1a2b flow
+     - GDS, sign-off in full, own checks
+     - -40.1 (TX pins, SS); hold -14.2 at FF
+     - -6,122 (TX pins, SS)
+     - -14.2 at FF (48 endpoints); shift mode -24.3
+     - 0
+     - 1 (M3 corner spacing), LVS clean
+     - 73,966 cells, 11,291 um2, 55% utilization
 
 The records below give the cause and the fix of each.
 
@@ -94,3 +103,4 @@ The records below give the cause and the fix of each.
    run5_placed
    run6_clock_tree
    run7_routed
+   run8_signoff

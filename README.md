@@ -6,41 +6,44 @@ host port on a repeating schedule of 1,024 slots of 8 cycles, with multicast by 
 selects and forward-without-drop error marking. It is implemented flat as one level,
 `cell_switch`, in ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps), with 19 SRAM macros.
 
-![Routed cell switch, run 7](runs/img/run7_routed.png)
+![Routed cell switch, run 8](runs/img/run8_routed.png)
 
-The picture is the routed database of run 7: the two 256x128 SRAMs in the west column, the nine
-schedule SRAMs in the north row, the eight elastic-buffer register files in the south band.
+The picture is the routed database of run 8 (M6 and M7): the two 256x128 SRAMs in the west column,
+the nine schedule SRAMs in the north row, the eight elastic-buffer register files in the south band.
 
 ## State
 
-The design is routed to GDS at full size on the fixed outline, and `signoff` has run every check on
-it (run 7) but rtl, which the machine's memory could not hold. It is not signed off. The bench, coverage, equivalence, crossings, constraints,
-placement, grid, routing, DRC and LVS pass. The TX pins, shift-mode hold on the RX lane resets,
-clock slew in the RX lane trees, a few signal slews and the scan ports' buffers fail. The bench
-fails on both netlists in gate simulation by one cycle of strobe-to-mark latency, so power and IR
-could not be measured. `runs/run7_routed.rst` gives the figures and the causes.
+The design is frozen at the RTL, routed to GDS at full size on the fixed outline, and one
+`make signoff` from an empty build has run every stage, `signoff` in full and the project's own
+checks on it (run 8). It is not signed off. The bench, coverage, mutants, gate-level simulation,
+power, equivalence, crossings, constraints, placement, grid, macros and LVS pass. The TX pins,
+functional hold at FF, shift-mode hold on the RX data inputs, clock and signal slew, IR drop, one
+M3 corner-spacing marker and the rtl check's register matching fail, each with its row in
+`signoff/pending`. `runs/run8_signoff.rst` gives the figures and the causes.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| cycles per cell, worst output, sustained workload | at most 8 | 8 | bench run test=workload, 2fb2217 |
-| bench runs | 12 at most, under 40 s | 9 runs, all pass, 31 to 42 s by machine load | signoff bench, 2fb2217 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff mutants, 2fb2217 |
-| coverage of lines and branches | 90% | 99.6% and 99.2% | signoff coverage, 2fb2217 |
-| placed WNS at SS, scan and OCV in | no worse than -47 ps | +0.2 ps, TNS 0 | run 7 placement |
-| global-route overflow | none | 0 | run 7 |
-| routed setup and hold, both modes, SS TT FF | no negative slack | TX pins -35 ps at SS; shift-mode hold -146 ps; functional hold -1.8 ps at FF | run 7 |
-| clock pin slew at TT | at most 60 ps | 279 of 12,906 pins over, worst 85.0 ps (RX lane trees) | run 7 |
-| clk_core insertion, SS | at most 350 ps | 375.3 ps | run 7, scripts/measure_clock.tcl |
-| clk_core skew, SS | at most 80 ps | 113.7 ps (read clocks tapped ahead on purpose) | run 7 |
-| RX forwarded-clock insertion | at most 120 ps | 71 to 83 ps SS, 45 to 60 ps FF | run 7, scripts/measure_lanes.tcl |
-| RX data-to-clock skew at the capture flip-flops | within ±50 ps | -57.0 to -26.1 ps SS (lanes 2 and 5 miss), -46.2 to -17.6 ps FF | run 7 |
-| TX bit to forwarded-clock skew at the pins | within ±60 ps | -49.4 to +65.0 ps SS (six lanes miss), -31.6 to +41.7 ps FF | run 7 |
-| latency, buffer read to TX pins | at most 7 cycles | 5.5 cycles | run 7, scripts/measure_latency.tcl |
-| SLVT share | at most 28% | 22.9% | run 7, scripts/measure_cells.tcl |
-| utilization | 53% at the floorplan | 53.6% at the floorplan, 55.3% routed | run 7 |
-| static IR drop per rail | at most 3% | not measured (workload fails on the final netlist) | run 7 |
-| placed cells | about 50,000 | 73,901 routed, 72,413 at synthesis | run 7 |
-| outline | 2:1 | die 289.44 x 146.88 um, core 285.12 x 142.56 um | run 7 |
+| cycles per cell, worst output, sustained workload | at most 8 | 8 | bench run test=workload, run 8 |
+| bench runs | 12 at most, under 40 s | 9 runs, all pass, 31 to 44 s by machine load | signoff bench, run 8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff mutants, run 8 |
+| coverage of lines and branches | 90% | 99.6% and 99.2% | signoff coverage, run 8 |
+| gate-level simulation | every run on both netlists | 18 of 18 pass | signoff gatesim, run 8 |
+| placed WNS at SS, scan and OCV in | no worse than -47 ps | +0.3 ps, TNS 0 | run 8 placement |
+| global-route overflow | none | 0 | run 8 |
+| routed setup and hold, both modes, SS TT FF | no negative slack | TX pins -40.1 ps at SS; functional hold -14.2 ps at FF; shift-mode hold -24.3 ps | run 8 |
+| clock pin slew at TT | at most 60 ps | 319 of 12,906 pins over, worst 100.1 ps (TX leaves) | run 8 |
+| clk_core insertion, SS | at most 350 ps | 370.6 ps | run 8, scripts/measure_clock.tcl |
+| clk_core skew, SS | at most 80 ps | 121.0 ps (read clocks tapped ahead on purpose) | run 8 |
+| RX forwarded-clock insertion | at most 120 ps | 71.8 to 84.1 ps SS, 45.0 to 57.4 ps FF | run 8, scripts/measure_lanes.tcl |
+| RX data-to-clock skew at the capture flip-flops | within ±50 ps | -57.4 to -27.0 ps SS (lanes 2, 3, 4, 5 and 7 miss), -43.9 to -17.7 ps FF | run 8 |
+| TX bit to forwarded-clock skew at the pins | within ±60 ps | -55.0 to +70.1 ps SS (six lanes miss), -35.8 to +48.5 ps FF | run 8 |
+| latency, buffer read to TX pins | at most 7 cycles | 5.5 cycles | run 8, scripts/measure_latency.tcl |
+| SLVT share | at most 28% | 21.3% | run 8, scripts/measure_cells.tcl |
+| utilization | 53% at the floorplan | 53.6% at the floorplan, 55.3% routed | run 8 |
+| power at SS, workload | | 118.6 mW | signoff power, run 8 |
+| static IR drop per rail | at most 3% | 6.1% VDD, 7.8% VSS | signoff ir, run 8 |
+| placed cells | about 50,000 | 73,966 routed, 72,462 at synthesis | run 8 |
+| outline | 2:1 | die 289.44 x 146.88 um, core 285.12 x 142.56 um | run 8 |
 
 What is open is listed in `signoff/pending` with its figure. The design is not signed off.
 
