@@ -10,7 +10,10 @@ wrote the hand-off views, ran ``signoff run signoff/cell_switch.toml --record``
 in full, and then the project's own checks on the final database. The bench
 fix of 518732a and later rows of signoff/pending reached the checkout before
 the sign-off step. They change no file that the flow reads. The run started at
-20:18 and reached the sign-off step at 22:19.
+20:18, reached the sign-off step at 22:19 and ended at 23:31 (3 hours 13
+minutes) with ``make signoff: failed: signoff check-targets``, the two steps
+whose figures miss. Every other own check passed, and every bad case in
+tests/cases failed as it must.
 
 Two earlier starts of ``make signoff`` on this day's commits were stopped
 before detailed routing: the first (b351894) because the circuit table then

@@ -79,18 +79,20 @@ It runs `signoff run signoff/cell_switch.toml --only lock,design,bench,mutants,c
 bench on its bad input (`make check-bench-cases`), synthesis, floorplan and global placement with
 the flow's own checks, the floorplan and scan check (`scripts/check_floorplan.tcl`) on the placed
 database and on its bad cases, and `signoff run --early` on the placed database. A clean checkout
-took 39 minutes with 4 threads (`NUM_CORES=4 SIGNOFF_JOBS=4`) on a machine shared with other runs.
+of 518732a took 29 minutes with 4 threads (`NUM_CORES=4 SIGNOFF_JOBS=4`, empty HOME) on a machine
+shared with a flow run.
 
     make signoff
 
 It builds every stage to GDS and the hand-off views, runs `signoff run signoff/cell_switch.toml` in
 full with `--record` (so `runs/signoff.csv` takes the run's figures), and then the project's own
-checks on the final database. It takes several hours. Start it on an empty `build/`, for example
-`make signoff NUM_CORES=8 SIGNOFF_JOBS=8`.
+checks on the final database. It takes several hours: run 8 took 3 hours 13 minutes with 8 threads, 2 hours of
+it to the sign-off step. Start it on an empty
+`build/`, for example `make signoff NUM_CORES=8 SIGNOFF_JOBS=8`.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage; `route` includes the shift-mode session and the changes ahead of detailed routing |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDC files in `build/handoff/` |
 | `make check-targets` | clock insertion and skew, RX and TX lane timing, latency, SLVT share, utilization, and the per-lane margin table in `build/targets/` |
 | `make check-scan`, `check-xcheck` | scan shift simulation through every chain, four-state reset check |
