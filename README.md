@@ -52,8 +52,8 @@ What is open is listed in `signoff/pending` with its figure. The design is not s
 The RTL is frozen at commit 4898023, the last change to `rtl/`, which declares the circuit table's
 bits as a packed array so that the rtl check can read the RTL (see the specification, RTL freeze).
 From then on an RTL change needs a reason from a report, a failing test or a check, given in its
-commit and in the specification. The
-outline at freeze follows from the first synthesis at 53% starting utilization and 2:1:
+commit and in the specification. The outline at freeze follows from the first synthesis at 53%
+starting utilization and 2:1:
 
 | outline | width (µm) | height (µm) | area (µm²) |
 |---|---|---|---|
@@ -86,9 +86,9 @@ shared with a flow run.
 
 It builds every stage to GDS and the hand-off views, runs `signoff run signoff/cell_switch.toml` in
 full with `--record` (so `runs/signoff.csv` takes the run's figures), and then the project's own
-checks on the final database. It takes several hours: run 8 took 3 hours 13 minutes with 8 threads, 2 hours of
-it to the sign-off step. Start it on an empty
-`build/`, for example `make signoff NUM_CORES=8 SIGNOFF_JOBS=8`.
+checks on the final database. It takes several hours: run 8 took 3 hours 13 minutes with 8
+threads, 2 hours of it to the sign-off step. Start it on an empty `build/`, for example
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=8`.
 
 | target | what it does |
 |---|---|
