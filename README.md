@@ -79,8 +79,7 @@ It runs `signoff run signoff/cell_switch.toml --only lock,design,bench,mutants,c
 bench on its bad input (`make check-bench-cases`), synthesis, floorplan and global placement with
 the flow's own checks, the floorplan and scan check (`scripts/check_floorplan.tcl`) on the placed
 database and on its bad cases, and `signoff run --early` on the placed database. A clean checkout
-of 518732a took 29 minutes with 4 threads (`NUM_CORES=4 SIGNOFF_JOBS=4`, empty HOME) on a machine
-shared with a flow run.
+of 0ecf02e took 22 minutes with the default 8 threads and an empty HOME on an otherwise idle machine.
 
     make signoff
 
