@@ -103,3 +103,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 8.0
+
+# Outline fixed at RTL freeze: die 289.44 x 146.88 um at 2:1 and 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42513.0
