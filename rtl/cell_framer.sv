@@ -58,7 +58,6 @@ module cell_framer
   localparam logic [16*80-1:0] TAIL_MATRIX = crc_matrix(4);
 
   logic [3:0]  word_count;
-  logic        cell_idle;
   logic        wrong_circuit;
   logic [15:0] crc;
 
@@ -75,7 +74,7 @@ module cell_framer
 
   // Count words from the cell start
   assign position = in_start ? 4'd0 : word_count;
-  assign idle_now = in_start ? in_idle : cell_idle;
+  assign idle_now = in_start ? in_idle : out_idle;
   assign check = (position == LAST_WORD) && !idle_now;
 
   // Update the CRC over a whole word, and over bytes 56 to 59 at the last word
@@ -102,10 +101,8 @@ module cell_framer
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       word_count <= PAST_CELL;
-      cell_idle <= 1'b1;
     end else begin
       word_count <= (position == PAST_CELL) ? PAST_CELL : position + 4'd1;
-      cell_idle <= idle_now;
     end
   end
 

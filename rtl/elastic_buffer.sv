@@ -116,7 +116,7 @@ module elastic_buffer
   logic                  cell_accepted;
   logic                  write_enable;
   logic                  write_first;
-  logic [3:0]            write_count;
+  logic [2:0]            write_count;
   logic [3:0]            write_count_next;
   logic [2:0]            write_entry;
   logic [2:0]            write_index;
@@ -130,7 +130,10 @@ module elastic_buffer
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
   assign accept = wr_valid & wr_first & ~full;
   assign drop = wr_valid & wr_first & full;
-  assign write_count_next = write_count + 4'd1;
+
+  // Take bit 3 of the count from the Gray pointer
+  // Bit 3 of a binary count equals bit 3 of its Gray code, so a flip-flop of its own would be a duplicate.
+  assign write_count_next = {write_gray[3], write_count} + 4'd1;
 
   // Advance the write pointer as word 0 enters the register file
   always_ff @(posedge rx_fclk) begin
@@ -148,7 +151,7 @@ module elastic_buffer
       write_enable <= wr_valid & (wr_first ? ~full : cell_accepted);
       write_first <= accept;
       if (write_first) begin
-        write_count <= write_count_next;
+        write_count <= write_count_next[2:0];
         write_gray <= write_count_next ^ (write_count_next >> 1);
       end
       if (drop) begin
@@ -162,7 +165,7 @@ module elastic_buffer
     write_data <= wr_word;
     write_index <= wr_index;
     if (accept) begin
-      write_entry <= write_count[2:0];
+      write_entry <= write_count;
     end
   end
 
@@ -170,9 +173,9 @@ module elastic_buffer
   // The read side looks at an entry's flags only after the write pointer has passed it.
   always_ff @(posedge rx_fclk) begin
     if (accept) begin
-      entry_idle[write_count[2:0]] <= wr_idle;
-      entry_mark[write_count[2:0]] <= wr_mark;
-      entry_guard[write_count[2:0]] <= wr_guard;
+      entry_idle[write_count] <= wr_idle;
+      entry_mark[write_count] <= wr_mark;
+      entry_guard[write_count] <= wr_guard;
     end
   end
 
@@ -193,7 +196,7 @@ module elastic_buffer
   );
 
   // Read side state
-  logic [3:0] read_count;
+  logic [2:0] read_count;
   logic [3:0] read_count_next;
   logic [9:0] upstream_slot;
   logic       aligned;
@@ -214,9 +217,9 @@ module elastic_buffer
   logic upstream_guard;
 
   assign head_visible = write_gray_synced != read_gray;
-  assign head_idle = entry_idle[read_count[2:0]];
-  assign head_mark = entry_mark[read_count[2:0]];
-  assign head_guard = entry_guard[read_count[2:0]];
+  assign head_idle = entry_idle[read_count];
+  assign head_mark = entry_mark[read_count];
+  assign head_guard = entry_guard[read_count];
   assign upstream_first = upstream_slot == '0;
   assign upstream_guard = &upstream_slot;
 
@@ -262,7 +265,7 @@ module elastic_buffer
   assign skip = aligned & head_visible & head_guard;
   assign discard = head_visible & (flush | ~aligned & ~head_mark);
   assign pop = read_cell | skip | discard;
-  assign read_count_next = read_count + 4'd1;
+  assign read_count_next = {read_gray[3], read_count} + 4'd1;
 
   always_ff @(posedge clk_core) begin
     if (read_reset) begin
@@ -273,7 +276,7 @@ module elastic_buffer
       status_measured_slot <= '0;
     end else begin
       if (pop) begin
-        read_count <= read_count_next;
+        read_count <= read_count_next[2:0];
         read_gray <= read_count_next ^ (read_count_next >> 1);
       end
 
@@ -324,7 +327,7 @@ module elastic_buffer
     end
 
     if (read_cell) begin
-      read_entry <= read_count[2:0];
+      read_entry <= read_count;
     end
   end
 

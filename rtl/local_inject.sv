@@ -77,16 +77,16 @@ module local_inject
   logic         fresh_left;
 
   // Cells on their way in, in arrival order
-  entry_state_t entry_state [ENTRIES];
-  entry_state_t state_next [ENTRIES];
-  logic         entry_has_cell [ENTRIES];
-  logic         has_cell_next [ENTRIES];
-  logic [5:0]   entry_cell [ENTRIES];
-  logic [7:0]   entry_circuit [ENTRIES];
-  logic         entry_looked [ENTRIES];
-  logic         entry_bad [ENTRIES];
-  logic [5:0]   entry_queue [ENTRIES];
-  logic [1:0]   held;
+  entry_state_t [ENTRIES-1:0] entry_state;
+  entry_state_t               state_next [ENTRIES];
+  logic [ENTRIES-1:0]         entry_has_cell;
+  logic                       has_cell_next [ENTRIES];
+  logic [ENTRIES-1:0][5:0]    entry_cell;
+  logic [ENTRIES-1:0][7:0]    entry_circuit;
+  logic [ENTRIES-1:0]         entry_looked;
+  logic [ENTRIES-1:0]         entry_bad;
+  logic [ENTRIES-1:0][5:0]    entry_queue;
+  logic [1:0]                 held;
 
   // Host words
   logic         fill_active;

@@ -100,6 +100,8 @@ module register_port
   logic [31:0] mgmt_wdata;
 
   // Core side
+  // Keep the state encoding as written, so that the netlist's state register pairs with this one
+  (* fsm_encoding = "none" *)
   core_state_t core_state;
   logic        request_seen;
   logic        ack_level;
@@ -141,7 +143,7 @@ module register_port
   // Writable registers and counters
   logic [31:0] scratch;
   logic        write_stage;
-  logic [15:0] counter [COUNTERS];
+  logic [COUNTERS-1:0][15:0] counter;
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
 

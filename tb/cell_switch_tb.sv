@@ -527,7 +527,7 @@ module cell_switch_tb;
   endtask
 
   // Write a whole schedule page
-  // Outside the workload run the 2,304 writes are made with clk_mgmt at 1.2 ns and the transmit monitor
+  // Outside the workload run the 2,304 writes are made with clk_mgmt at 0.5 ns and the transmit monitor
   // at rest, to keep the runs short. The register port crosses levels only, so the rate changes nothing but time.
   bit mgmt_fast_ok = 1;
 
@@ -535,7 +535,7 @@ module cell_switch_tb;
     realtime begin_time;
     begin_time = $realtime;
     monitor_on = 0;
-    mgmt_half_ns = mgmt_fast_ok ? 0.6 : 2.0;
+    mgmt_half_ns = mgmt_fast_ok ? 0.25 : 2.0;
     for (int o = 0; o < OUTPUT_COUNT; o++)
       for (int w = 0; w < 256; w++)
         reg_wr(schedule_address(o, page, w), schedule_word(page, o, w));

@@ -1,0 +1,72 @@
+==========================
+Cell switch verification
+==========================
+
+The top-level testbench (tb/cell_switch_tb.sv) drives the eight lanes, the
+local port, the interval strobe and the register port, and checks every cell,
+counter and TX pin against its own model of the specification. It runs nine
+times, once for each test that design.json lists (workload, errors, resets,
+ppm, commit, inject, strobe, align and framing). Sign-off builds it with
+Verilator and runs it on the RTL for the bench, coverage and mutants checks,
+and on both netlists for the gate-level check.
+
+Run time
+========
+
+Sign-off repeats the nine runs for every mutant and netlist, so they are kept
+well under 40 s together. The simulator's time goes to clock edges: each
+clk_core edge evaluates the whole core, and each lane adds its own time steps.
+
+Outside the workload run, a schedule page of 2,304 register writes is made
+with clk_mgmt at 0.5 ns. The register port crosses levels only, so this
+shortens each write from about 17 to about 13 core cycles and changes nothing
+else. The lanes start sooner in the other runs, and their counts of checked
+slots and cells move by a few percent. The workload run and its figures are
+unchanged.
+
+.. list-table:: Bench run time, nine runs together
+   :header-rows: 1
+
+   * - testbench
+     - run time in sign-off (rtl_simulation_s)
+   * - before the change
+     - 38.5 s and 41 s
+   * - with the faster page writes
+     - 38.6 s, with a layout flow running on the same machine
+
+A lane model that drives each beat in the same time step as the clock edge
+that takes it, with the beat assigned first, halves the lanes' time steps and
+brought the runs to 32 to 34 s. It is not in the testbench yet, because its
+order within one time step has not been run on the netlists. A race of that
+kind between the RTL and the zero-delay netlists was found once before.
+
+Surviving mutants
+=================
+
+Two mutants in elastic_buffer survive every run. The mutants check lists them
+as survivors, because its proof gives up on this sequential depth. No test was
+written for them, because by the reasoning below neither can change an output
+in a reachable state. This reasoning has not been checked by a formal tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - line
+     - mutant
+     - why no output changes
+   * - cell_accepted <= ~full
+     - full stuck at 0, so the words of a dropped cell are written
+     - The words go to write_entry, which is the newest cell in the buffer,
+       since the buffer is full. The overflow that the drop raises flushes
+       every visible entry before that cell can be read, and an aligned lane
+       reads only one cell per slot, so the seven older cells cannot all
+       leave first.
+   * - (~upstream_first | next_measured) in head_expected
+     - ~upstream_first stuck at 1, so a marked cell is accepted in any slot
+     - While a lane is aligned, each read point takes exactly one cell and a
+       guard cell is skipped outside the read points. The lane receiver marks
+       every 1,024th cell and flags the cell before it as the guard, and the
+       core has 1,023 read points in every interval. A marked cell therefore
+       always reaches the read point of the measured slot, unless the slot
+       grid is re-acquired, and that clears the alignment first.
