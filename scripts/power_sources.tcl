@@ -1,62 +1,97 @@
 # Bump feed points for the IR check
 
 # Read the database with the power grid
-set database $::env(SOURCES_DATABASE)
-read_db $database
+read_db $::env(SOURCES_DATABASE)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_x1 [ord::dbu_to_microns [$die xMax]]
-set die_y1 [ord::dbu_to_microns [$die yMax]]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
 
-# Collect the M9 straps of each supply net
+# Feed each bump over its pad, or at one point with SOURCES_FEED=point
+set feed pad
+if { [info exists ::env(SOURCES_FEED)] } {
+  set feed $::env(SOURCES_FEED)
+}
+if { $feed ni {pad point} } {
+  error "SOURCES_FEED is $feed, not pad or point"
+}
+
+# Collect the centre and half width of each M9 strap of a net
 proc straps { net_name } {
-  set boxes {}
+  set straps {}
   set net [[ord::get_db_block] findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { [$box getTechLayer] == "NULL" || [[$box getTechLayer] getName] != "M9" } {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } {
         continue
       }
-      lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      lappend straps [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+        [ord::dbu_to_microns [expr { [$box getDX] / 2 }]]]
     }
   }
-  if { $boxes == {} } {
+  if { $straps == {} } {
     error "no M9 strap on $net_name"
   }
-  return $boxes
+  return [lsort -unique $straps]
 }
 
-# Move a bump site onto the nearest strap of its net
-proc snap { boxes x y } {
-  set best {}
-  set best_distance 1e9
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set snap_x [expr { min(max($x, $x0), $x1) }]
-    set snap_y [expr { min(max($y, $y0), $y1) }]
-    set distance [expr { abs($snap_x - $x) + abs($snap_y - $y) }]
-    if { $distance < $best_distance } {
-      set best_distance $distance
-      set best [list [expr { ($x0 + $x1) / 2.0 }] $snap_y]
-      if { $x1 - $x0 > $y1 - $y0 } {
-        set best [list $snap_x [expr { ($y0 + $y1) / 2.0 }]]
+# Lay out the bump array
+# Each rail has a bump every 50 um in both directions, VSS 25 um above VDD. The
+# array is centred on the die with every 16 um pad inside it.
+set pitch 50.0
+set pad 16.0
+set step 2.0
+set columns [expr { int(($die_width - $pad) / $pitch) + 1 }]
+set rows [expr { int(($die_height - $pad - $pitch / 2) / $pitch) + 1 }]
+set origin_x [expr { ($die_width - ($columns - 1) * $pitch) / 2 }]
+set origin_y [expr { ($die_height - ($rows - 1) * $pitch - $pitch / 2) / 2 }]
+puts [format "power_sources: %d x %d bumps a rail from (%.2f, %.2f) um, %s feed" \
+  $columns $rows $origin_x $origin_y $feed]
+
+# Write the sources lines to a file
+# OpenROAD's console mangles lines of several thousand characters.
+set output [open $::env(SOURCES_OUTPUT) w]
+foreach net_name {VDD VSS} shift_y [list 0.0 [expr { $pitch / 2 }]] {
+  set straps [straps $net_name]
+  set points {}
+  for { set row 0 } { $row < $rows } { incr row } {
+    set y [expr { $origin_y + $shift_y + $row * $pitch }]
+    for { set column 0 } { $column < $columns } { incr column } {
+      set x [expr { $origin_x + $column * $pitch }]
+
+      # Feed the nearest strap at the bump's centre
+      if { $feed eq "point" } {
+        set nearest [lindex $straps 0 0]
+        foreach strap $straps {
+          set centre [lindex $strap 0]
+          if { abs($centre - $x) < abs($nearest - $x) } {
+            set nearest $centre
+          }
+        }
+        lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+        continue
+      }
+
+      # Feed every strap that lies wholly under the pad, along the pad's length
+      set under 0
+      foreach strap $straps {
+        lassign $strap centre half_width
+        if { abs($centre - $x) + $half_width > $pad / 2 } {
+          continue
+        }
+        incr under
+        for { set point_y [expr { $y - ($pad - $step) / 2 }] } { $point_y < $y + $pad / 2 } \
+          { set point_y [expr { $point_y + $step }] } {
+          lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+        }
+      }
+      if { $under == 0 } {
+        error [format "no %s strap under the pad at (%.2f, %.2f)" $net_name $x $y]
       }
     }
   }
-  return $best
+  puts "power_sources: $net_name [llength $points] points"
+  puts $output "sources.$net_name = \[[join $points {, }]\]"
 }
-
-# Place one bump per rail every 50 um, the VSS grid half a pitch east of the VDD grid
-set pitch 50.0
-foreach net_name {VDD VSS} offset_x {25.0 50.0} {
-  set boxes [straps $net_name]
-  set points {}
-  for { set y 25.0 } { $y < $die_y1 } { set y [expr { $y + $pitch }] } {
-    for { set x $offset_x } { $x < $die_x1 } { set x [expr { $x + $pitch }] } {
-      lassign [snap $boxes $x $y] snap_x snap_y
-      lappend points [format {["M9", %.3f, %.3f]} $snap_x $snap_y]
-    }
-  }
-  puts "sources.$net_name = \[[join $points {, }]\]"
-}
+close $output
+puts "power_sources: wrote $::env(SOURCES_OUTPUT)"
