@@ -1,0 +1,451 @@
+=============================
+Cell switch integration notes
+=============================
+
+The cell switch is one hard block, ``cell_switch``, of 289.44 x 146.88 µm in
+ASAP7. You place it with its long south edge toward the PHY, its clk_core pin
+at the northeast corner where your clock spine ends, and the host engine to
+the west. It holds its own clock trees, scan chains and power grid up to M9,
+and you join it at its pins and at its M8 and M9 supply straps. The ports and
+registers are given in the Cell switch interface document, and the design in
+the Cell switch specification.
+
+Every figure below comes from run 8 (commit 32e1a2b) unless another run is
+named. The block is not signed off. What is still open is listed at the end,
+with its figure.
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - south
+     - M5
+     - 560
+     - the eight lanes, each a group of 35 RX pins (rx_fclk<i> in the middle)
+       followed by a group of 35 TX pins (tx_fclk<i> in the middle), lane 0
+       westmost
+   * - west
+     - M4
+     - 135
+     - local port and interval_start
+   * - north
+     - M5
+     - 161
+     - clk_core at the east end (x = 286.27 µm), register port, clk_mgmt,
+       resets, and the test ports in the west half
+
+Every signal pin is 0.024 µm wide, reaches 0.192 µm into the block and ends at
+the die edge. The block routes its signals on M1 to M7 over the whole outline,
+and the abstract obstructs those seven layers from edge to edge, so you must
+not route over the block below M8. VDD and VSS are pins on M8 (horizontal) and M9 (vertical).
+Each net has a 1.6 µm strap every 21.6 µm on each layer, with VDD 3.6 µm
+beside VSS. Your own M8 and M9 grid may run over the block where it lines up
+with these straps.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - clock
+     - period
+     - source and relation
+   * - clk_core
+     - 941 ps
+     - your spine, at the northeast pin
+   * - tx_fclk<i>
+     - 941 ps
+     - clk_core, forwarded on the lane's pins. It rises with beat A after a
+       rising clk_core edge and falls with beat B after the falling edge.
+   * - rx_fclk<i>
+     - 941 ps ±100 ppm
+     - the PHY, asynchronous to every other clock
+   * - clk_mgmt
+     - 4 ns
+     - asynchronous to every other clock
+
+In shift mode every clock pin runs at 10 ns, and the tester drives them in
+phase. All crossings between the clocks are inside the block, through
+synchronizers, and are bounded in the block's constraints by set_max_delay
+with -ignore_clock_latency and no hold check. You declare clk_core with its
+forwarded clocks, each rx_fclk<i> and clk_mgmt asynchronous to one another at
+the chip, and need no other exception for the block.
+
+Both edges of clk_core and of each rx_fclk<i> are used: the falling edge
+launches TX beat B and captures RX beat B. The constraints assume a 50% duty
+cycle, so any duty-cycle error that you bring to these pins comes straight off
+the TX skew and RX window margins below.
+
+clk_core insertion
+------------------
+
+The block's tree starts at the clk_core pin. From that pin, the clock reaches
+the block's sinks as follows (scripts/measure_clock.tcl, whose limits hold at
+SS, also run at FF for this table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - sinks
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - rising-edge registers
+     - 308.1
+     - 357.8
+     - 219.5
+     - 263.1
+   * - falling-edge registers (TX launch)
+     - 339.7
+     - 370.6
+     - 234.3
+     - 266.7
+   * - SRAM and register-file clocks
+     - 249.5
+     - 294.1
+     - 179.1
+     - 210.1
+
+The specification's limit on insertion is 350 ps at SS, which the latest sink
+exceeds by 20.6 ps, and the skew of 121.0 ps at SS is over its 80 ps limit
+because the register files' read clocks are tapped ahead on purpose. The
+timing models' arcs count from the clk_core pin and so include this
+insertion. Balance your tree against the block's port timing in the models
+rather than against one figure of the table.
+
+
+Port timing
+===========
+
+The port budgets of the block's constraints are the following. The input and
+output delays count from the mean arrival of their clock at the block's
+registers, which the constraints name with -reference_pin, and not from the
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - loc_in_*, loc_out_ready
+     - clk_core
+     - 420 ps input delay
+   * - loc_out_*, loc_in_ready
+     - clk_core
+     - 420 ps output delay
+   * - interval_start
+     - clk_core
+     - 470 ps input delay
+   * - reg_req, reg_write, reg_addr, reg_wdata
+     - clk_mgmt
+     - 1.6 ns input delay
+   * - reg_ack, reg_rdata
+     - clk_mgmt
+     - 1.6 ns output delay
+   * - scan_in, scan_out
+     - in shift mode, the clock of the chain's end
+     - 3 ns of the 10 ns period
+   * - rx_data<i>, rx_frame<i>
+     - rx_fclk<i>, both edges
+     - valid from 170 ps before to 170 ps after each edge, at the pins
+   * - tx_data<i>, tx_frame<i>
+     - tx_fclk<i>, both edges
+     - every edge within ±60 ps of the tx_fclk<i> edge, at the pins
+
+test_mode and scan_en are static in each mode and are held there by case
+analysis. Every input is timed behind a BUFx4_ASAP7_75t_R and every output
+into 10 fF.
+Your drivers and loads at these pins must be no weaker and no heavier, or you
+must time the block with your own. The timing models are written without the
+driving cell, so the driver's delay is yours to add.
+
+TX and RX at the pins
+---------------------
+
+The TX pins are edge-aligned DDR. Each pin, data and forwarded clock alike, is
+driven by a pair of launch flip-flops on one clock leaf and an XOR gate, so the
+skew between a data pin and its tx_fclk<i> is set inside the block and shared
+clock path earns its credit down to the leaf. The RX pins are center-aligned
+DDR, and the capture flip-flops of a lane are two buffers from its rx_fclk<i>
+pin. Keep the 35 wires of each lane matched in length and load between the
+block's pins and the PHY, because the budgets above end at the pins.
+
+The table gives each lane at SS and FF, as scripts/measure_lanes.tcl measures
+it on the final database with its SPEF:
+
+* RX clock insertion is the latest clock arrival at the lane's 67 capture
+  flip-flops from the rx_fclk<i> pin (limit 120 ps).
+* RX skew is the data delay from each pin to its flip-flop less the clock
+  insertion of that flip-flop, least and most over the lane (limit ±50 ps). A
+  negative skew means that the data reaches the flip-flop before the clock.
+* RX setup and hold slack are the capture flip-flops' worst slack against the
+  ±170 ps window, with 30 ps and 8 ps of clock uncertainty and 5% derate.
+* TX skew is each pin edge less the forwarded-clock edge of the same beat,
+  least and most over the lane's 34 pins and both beats, with the shared clock
+  path credited. The TX skew margin is 60 ps less the larger of the two
+  magnitudes, and a negative margin is a miss.
+
+.. include:: lane_margins.rst
+
+In run 8 the RX skew misses ±50 ps at SS on lanes 2, 3, 4, 5 and 7 (worst
+-57.4 ps on lane 2), while every RX setup and hold slack stays above 75 ps.
+The TX skew misses ±60 ps at SS on lanes 0, 2, 3, 4, 5 and 7 (worst +70.1 ps
+on lane 3). Every lane passes both at FF.
+
+
+Resets
+======
+
+Each reset is asynchronous at its pin and active low, and a reset of one
+domain alone leaves the others running. The Cell switch interface, section
+Resets, gives the states, the port behaviour and the minimum low times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - what a reset of it alone does
+     - clocks that must run while it is low
+   * - core_rst_n
+     - resets all clk_core logic and every lane's receiver and elastic buffer.
+       The TX data and frame pins are held low and send idle cells after the
+       release, tx_fclk<i> keeps running, the local port takes and offers
+       nothing, and the schedule SRAMs and the management side of the
+       register port are kept.
+     - clk_core and every rx_fclk<i>, for 12 cycles each
+   * - rx_rst_n<i>
+     - resets lane i's receiver and its elastic buffer after the cell being
+       written. Input i of the crossbar carries idle cells until the lane
+       aligns again, and every other lane and the core run on.
+     - rx_fclk<i> and clk_core, for 12 cycles each
+   * - mgmt_rst_n
+     - resets the management side of the register port. No request is taken
+       for 8 clk_mgmt cycles after it ends, nor until the core's acknowledge
+       level is low, and the core runs on.
+     - clk_mgmt, for 8 cycles
+
+At power-up, hold every reset low until all clocks have run for the times
+above, then release them in any order. The core leaves reset 2 to 3 clk_core
+cycles after core_rst_n rises, and a lane 4 to 5 cycles of each of its clocks
+after the later of core_rst_n and rx_rst_n<i>. If a PHY lane's clock starts
+later than the others, keep that lane's rx_rst_n<i> low until its clock has
+run 12 cycles, because its elastic buffer is reset in both clocks. A register
+access raised during a core reset waits and is served once the core is out of
+reset.
+
+
+Scan and test
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mode
+     - test_mode
+     - scan_en
+   * - functional
+     - 0
+     - 0
+   * - scan shift
+     - 1
+     - 1
+
+test_mode opens every clock gate and bypasses every reset synchronizer, so
+that each reset pin reaches its registers directly. scan_en selects shift.
+Chain k runs from scan_in[k] to scan_out[k], and each chain holds the
+flip-flops of one clock and edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chains
+     - clock and edge
+     - flip-flops
+   * - 0
+     - clk_core, falling
+     - 280
+   * - 1 to 14
+     - clk_core, rising
+     - 739 each
+   * - 15
+     - clk_mgmt, rising
+     - 92
+   * - 16 + 2i
+     - rx_fclk<i>, falling
+     - 33
+   * - 17 + 2i
+     - rx_fclk<i>, rising
+     - 236
+
+That is 12,870 flip-flops, and the longest chain shifts in 7.39 µs at 100 MHz.
+Every scan flip-flop of the kit passes its value inverted, so a bit leaves
+scan_out[k] inverted once for every flip-flop of chain k. The shift through
+every chain is simulated on the final database by scripts/scan_shift.tcl.
+
+
+Power
+=====
+
+On the sustained workload of the testbench, the block draws 118.6 mW at SS
+(the power check of signoff). That figure takes the specification's assumed macro power
+(3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
+on top of the macro views' own clock-pin energy, and rests on typical-only
+macro views, so it is an estimate.
+
+.. note::
+
+   Run 8 figures. The power grid is being changed, and these numbers will be
+   replaced by those of the release run.
+
+The static IR analysis feeds the grid at one VDD and one VSS bump every 50 µm
+over the block, VDD on a grid from (25, 25) µm and VSS on the same grid from
+(50, 25) µm, each moved onto the nearest M9 strap of its net (18 VDD and 15
+VSS points). Each bump is taken as a single point on its strap, with no pad
+size. On that model the drop at SS is 6.1% on VDD and 7.8% on VSS (49.4 mV
+on VSS at the local injection SRAM), against the specification's 3%, which is
+the block's own share from the bumps to the cell rails. Drop above the M9
+straps is yours. If your bumps do not land as assumed, the drop must be
+computed again.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views into build/handoff from the final database of
+the same run, and ``make check-views`` checks them in a new session against
+that database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - cell_switch.gds
+     - the layout, as streamed at the end of the flow
+   * - cell_switch.lef
+     - the abstract: outline, signal pins as placed, VDD and VSS on the M8
+       and M9 straps, and obstructions on M1 to M7 over the whole outline
+   * - cell_switch.v
+     - the netlist of the final database, with fill, tap and decap cells and
+       without supply connections
+   * - cell_switch.spef
+     - the parasitics extracted from the final database
+   * - cell_switch_func.sdc, cell_switch_shift.sdc
+     - the constraints of each mode as read at SS, with every object and port
+       budget written out, so that they need no other file
+   * - cell_switch_func_SS.lib and so on
+     - timing models of both modes at SS, TT and FF
+       (cell_switch_<mode>_<corner>.lib)
+
+Each timing model is written in an OpenROAD session of its own, because with
+several corners loaded the fast model would take the slow corner's
+clock-to-output and hide hold misses at your level. The models are written
+from the mode's constraints without the driving cells. The forwarded clocks
+appear in them as outputs of clk_core, like their data pins, because a model
+would relate a clock defined on an output to that output itself. Define each
+tx_fclk<i> at your level as a generated clock of clk_core on the block's pin,
+with edges 1, 2 and 3, as the block's own constraints do. OpenSTA then carries
+clk_core through the model to that pin and times the TX pins against it. This
+was tried on the functional FF model of run 8 with lane 0 alone and the
+block's TX constraints. The macros have typical views only, and their timing
+at SS and FF carries a 10% derate.
+
+The constraints name the block's internal pins and instances, so they serve
+to time the netlist with its SPEF, and the timing models take their place at
+your level. Read that way in OpenSTA at SS, the functional constraints of run
+8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
+the same as sign-off. The fill, tap and decap cells have no timing view and
+are read as black boxes.
+
+The check compares each view with the database and fails on any difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - what is compared
+   * - abstract
+     - size; names, directions, layers, edges and shapes of the 856 signal
+       pins; the VDD and VSS shapes against the M8 and M9 straps; an
+       obstruction over the outline on every layer below M8
+   * - netlist
+     - ports bit by bit with their directions; instances by master, 194,828
+       in all
+   * - timing models
+     - ports bit by bit against the netlist; an arc from an input to every
+       output; the mean clock-to-output falling from SS to TT to FF
+   * - constraints
+     - no file read from outside; every port, pin and instance named exists;
+       one clock on each clock port; test_mode and scan_en held as the mode
+       requires
+   * - SPEF
+     - the design name, and one net for each routed signal net
+   * - GDS
+     - a single top cell, ``cell_switch``, that spans the outline
+
+Each check must fail on a bad input: ``make check-views`` also runs the cases
+in tests/cases (a TX pin moved to the north edge in the abstract, a port
+renamed in a timing model, a cell left out of the netlist, a port misnamed in
+the constraints), and each of them must make its own view's check fail.
+
+
+Open items
+==========
+
+These items are open in run 8, each with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure
+   * - TX pins against the forwarded clock
+     - output setup misses by up to 40.1 ps at SS, 24.8 ps at TT and 18.5 ps
+       at FF, worst on lane 3. Output hold misses by 3.0 ps on 5 pins of
+       lane 4 at SS.
+   * - functional hold
+     - 48 endpoints miss by up to 14.2 ps at FF, and 1 by 1.8 ps at TT
+   * - shift-mode hold and removal
+     - rx_data<i> and rx_frame<i> reach the capture flip-flops up to 24.3 ps
+       early at FF. mgmt_rst_n misses removal by up to 6.0 ps at FF.
+   * - signal slew
+     - 75 pins over the 320 ps limit at SS, worst 361.8 ps
+   * - clock slew
+     - 319 of 12,906 clock pins over 60 ps at TT, worst 100.1 ps at a TX
+       launch flip-flop of lane 3
+   * - routing and DRC
+     - one M3 corner-spacing marker at (107.56, 65.94) µm
+   * - RTL against netlist
+     - 1,540 of 12,102 registers are not paired by the check, from
+       registers that synthesis merged, recoded or widened
+   * - static IR drop
+     - 6.1% on VDD and 7.8% on VSS at SS, against 3%
+   * - clk_core insertion and skew
+     - 370.6 ps against 350 ps, and 121.0 ps against 80 ps, at SS
+   * - RX data-to-clock skew
+     - -57.4 ps at SS on lane 2, and lanes 3, 4, 5 and 7 also beyond ±50 ps
+   * - TX pin skew
+     - -55.0 to +70.1 ps at SS on six lanes, against ±60 ps
+   * - placed cells
+     - 73,966 cells against about 50,000 planned
