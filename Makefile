@@ -40,7 +40,7 @@ endif
 SDC_FILE ?= $(SOURCE)/constraints/func.sdc
 CLOCK_PERIOD := $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' $(SDC_FILE) 2>/dev/null | head -1)
 YOSYS_INPUTS := rtl flow/synth.tcl
-SYNTH_INPUTS := $(SDC_FILE)
+SYNTH_INPUTS := constraints/func.sdc
 FLOORPLAN_INPUTS := flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_enable.tcl
 PLACE_INPUTS := flow/global_place.tcl flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
@@ -119,7 +119,24 @@ cts: $(STAMPS)/cts
 $(STAMPS)/cts: $(STAMPS)/place $(DIGESTS)/cts
 	$(ORFS) clean_cts
 	$(ORFS) cts
+	$(MAKE) --no-print-directory cts-lanes
 	touch $@
+
+# Per-lane TX and RX pin report of the clocked design, one session a corner
+# The flow leaves the TX pins out of its own timing, so this is where a lane's structure is first judged. Misses are
+# reported, not failed: the same script judges the final database in check-targets.
+.PHONY: cts-lanes
+cts-lanes:
+	@mkdir -p $(BUILD)/cts_lanes
+	@for corner in SS FF; do \
+	  log=$(BUILD)/cts_lanes/lanes_$$corner.log; \
+	  TARGET_DATABASE=$(RESULTS)/4_cts.odb TARGET_CORNER=$$corner TARGET_SPEF= TARGET_OUT=$(BUILD)/cts_lanes \
+	    $(OPENROAD) -threads 4 -exit -no_init -no_splash scripts/measure_lanes.tcl > $$log 2>&1; \
+	  if ! grep -qE '^[0-9]+ checks, [0-9]+ failed$$' $$log; then \
+	    echo "cts-lanes: the $$corner session did not finish, see $$log"; tail -5 $$log; exit 1; \
+	  fi; \
+	  echo "== lanes at $$corner on the clocked design"; grep -E '^(PASS|FAIL)' $$log; cat $(BUILD)/cts_lanes/lane_margins_$$corner.txt; \
+	done
 
 # Routing
 .PHONY: route
@@ -147,26 +164,70 @@ $(STAMPS)/finish: $(STAMPS)/route $(DIGESTS)/finish
 	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
 	touch $@
 
-# Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, SPEF and the SDC of each mode
-# Each timing model is written in a session of its own, because with several corners loaded a generated clock's
-# latency takes the other corners' delays.
+# Hand-off views: GDS, abstract, netlist, SPEF, and the constraints and timing models of each mode
+# Each timing model is written in a session of its own, because with several corners loaded the fast model takes the
+# slow corner's clock-to-output. The constraints are written as the SS session reads them.
 HANDOFF := $(BUILD)/handoff
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_SESSION = VIEW_RESULTS=$(RESULTS) VIEW_OUTPUT=$(HANDOFF) VIEW_WORK=$(BUILD)/views \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl
 
 .PHONY: views
 views: $(STAMPS)/views
-$(STAMPS)/views: $(STAMPS)/finish flow/views.tcl
-	mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_RESULTS=$(RESULTS) VIEW_OUTPUT=$(HANDOFF) VIEW_SDC=$(SDC_FILE) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl \
-	    > $(HANDOFF)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+$(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF) $(BUILD)/views
+	mkdir -p $(HANDOFF) $(BUILD)/views
+	@echo "views: abstract and netlist"
+	@VIEW_TASK=abstract $(VIEW_SESSION) > $(BUILD)/views/abstract.log 2>&1 || \
+	  { tail -20 $(BUILD)/views/abstract.log; exit 1; }
+	@for mode in $(VIEW_MODES); do \
+	  sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(BUILD)/views/constraints_$$mode.log; \
+	  echo "views: constraints of $$mode"; \
+	  VIEW_TASK=constraints VIEW_MODE=$$mode VIEW_CORNER=SS VIEW_SDC=$$sdc $(VIEW_SESSION) > $$log 2>&1 || \
+	    { tail -20 $$log; exit 1; }; \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(BUILD)/views/model_$${mode}_$$corner.log; \
+	    echo "views: timing model of $$mode at $$corner"; \
+	    VIEW_TASK=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc $(VIEW_SESSION) > $$log 2>&1 || \
+	      { tail -20 $$log; exit 1; }; \
+	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/cell_switch.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/cell_switch.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	rm $(HANDOFF)/func_views.sdc
 	touch $@
+
+# Hand-off view check
+# A session of its own reads the database that made the views and compares each view with it.
+CHECK_VIEWS = CHECK_VIEWS_DATABASE=$(RESULTS)/6_final.odb CHECK_VIEWS_FOLDER=$(HANDOFF) \
+  $(OPENROAD) -exit -no_init -no_splash scripts/check_views.tcl
+
+.PHONY: check-views
+check-views: $(STAMPS)/views
+	CHECK_VIEWS_WORK=$(BUILD)/views/check $(CHECK_VIEWS)
+	@$(MAKE) --no-print-directory check-views-cases
+
+# View check on the bad inputs
+# Each case edits a copy of one view, and the check of that view must fail. A case that fails elsewhere, or
+# cannot be applied, counts as a failure of the rule.
+VIEWS_CASES := $(sort $(wildcard tests/cases/views_*.tcl))
+
+.PHONY: check-views-cases
+check-views-cases: $(STAMPS)/views
+	@mkdir -p $(BUILD)/cases
+	@failed=0; \
+	for case in $(VIEWS_CASES); do \
+	  name=$$(basename $$case .tcl); view=$$(echo $$name | cut -d_ -f2); log=$(BUILD)/cases/$$name.log; \
+	  if CHECK_VIEWS_EDIT=$$case CHECK_VIEWS_WORK=$(BUILD)/cases/$$name $(CHECK_VIEWS) > $$log 2>&1; then \
+	    echo "case $$name: check passed, a failure was expected"; failed=1; \
+	  elif grep -q "^FAIL $${view}_" $$log && ! grep -q "^FAIL [a-z_]*_unchecked" $$log; then \
+	    echo "case $$name: check failed as expected"; grep -e '^EDIT' -e '^FAIL' $$log; \
+	  else \
+	    echo "case $$name: the $$view check did not fail on the edit, see $$log"; grep -e '^EDIT' -e '^FAIL' $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Floorplan and scan check
 CHECK_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
@@ -293,19 +354,23 @@ check-early: ci-flow
 .PHONY: ci
 ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
 
-# Sign-off: the command in full, then the project's own checks on the final database
-# Every step runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := check-floorplan check-floorplan-cases check-scan check-xcheck check-simulation-cases \
+# Sign-off: the command in full, with the project's own checks on the final database beside it
+# Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
+# $(BUILD)/own_checks.log while the command runs.
+OWN_CHECKS := check-floorplan check-floorplan-cases check-scan check-xcheck check-simulation-cases check-views \
   check-targets check-targets-cases
 
 .PHONY: signoff
 signoff: views
 	@failed=""; \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RESULTS)/3_place.odb || echo "own check failed: $$check"; \
+	  done ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/cell_switch.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RESULTS)/3_place.odb || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(BUILD)/own_checks.log; \
+	failed="$$failed $$(sed -n 's/^own check failed: //p' $(BUILD)/own_checks.log | tr '\n' ' ')"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 .PHONY: clean

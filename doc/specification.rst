@@ -646,66 +646,67 @@ no register, the fishbone among them, on M6 and M7.
      - structure
    * - register leaves
      - rib net, then two or three levels of the tree builder
-   * - TX lane leaf
-     - rib net, two feed buffers down the lane and one BUFx12f leaf at the
-       middle of the lane's 70 launch flip-flops, which drives nothing else
+   * - TX lane
+     - rib net, then a BUFx12f lane root at the middle of the lane's launch
+       flip-flops, which the tree builder hangs two levels below the rib, and
+       four BUFx12f leaves of 17 or 18 flip-flops each
    * - schedule and local SRAMs
      - rib net, one BUFx12f tap, then the SRAM's clock gate, moved next to the
        SRAM clock pin and sized up from ICGx2 to ICGx5
    * - register-file read clock
-     - rib net, two BUFx12f taps
+     - rib net, three BUFx12f taps
    * - RX lane
-     - pin, one BUFx16f root beside the pin, then BUFx12f leaves: one for the
-       67 capture flip-flops and one for each group of about 40 other sinks
+     - pin, one BUFx16f root beside the pin, then BUFx12f leaves: two for the
+       67 capture flip-flops, split by x, and one for each group of about 30
+       other sinks
    * - clk_mgmt
      - the tree builder, from the pin
 
-The TX leaf is as deep as the tree builder's levels, so the launch flip-flops
-sit within the register leaves' spread and the eight lane leaves match one
-another by construction. The memory taps put each SRAM clock ahead of the
-register leaves around it, which gives the SRAM inputs their hold margin
-without buffers. The RX capture flip-flops are two buffers from their pin, as
-are the lane's other rx_fclk registers, so the capture clock stays within the
-data pins' own delay and the registers after the capture flip-flops see only a
-few picoseconds of skew.
+The memory taps put each SRAM clock ahead of the register leaves around it,
+which gives the SRAM inputs part of their hold margin. Every clk_core sink
+counts in the skew target, the early taps included, so the register files'
+read clocks take three taps: with two they came 121 ps ahead of the latest
+leaves (run 8). The RX capture flip-flops are two buffers from their pin, as
+are the lane's other rx_fclk registers, so the registers after the capture
+flip-flops see only a few picoseconds of skew. No leaf drives more than about
+35 sinks, which the 60 ps clock slew at TT allows.
 
 Every TX pin is driven by an XOR pair, a rising-edge flip-flop and a
 falling-edge flip-flop whose XOR drives the pin. Each flip-flop is loaded with
 its beat XOR the other flip-flop's value. Every pin edge is then a
-clock-to-output and XOR delay off the same leaf, for data and forwarded clock
-alike, and common-path credit holds down to the leaf. The forwarded clock's
-pair is loaded with 1 on the rising beat and 0 on the falling beat. It has no
-reset, and tx_fclk<i> keeps running through a core reset. ASAP7 has no 2:1
-multiplexer cell. A clock-selected AO22 would put the clock on the data pins'
-path without common-path credit (about +130 ps at SS) and is not used.
+clock-to-output and a gate delay after the lane root, for data and forwarded
+clock alike, and common-path credit holds down to the root. The forwarded
+clock's pair is loaded with 1 on the rising beat and 0 on the falling beat. It
+has no reset, and tx_fclk<i> keeps running through a core reset. ASAP7 has no
+2:1 multiplexer cell. A clock-selected AO22 would put the clock on the data
+pins' path without common-path credit (about +130 ps at SS) and is not used.
 
-After the tree is built, flow/post_clock_tree.tcl gives every TX pin the same
-driver: SDFHx4 and SDFLx4 flip-flops whose other loads (the partner's feedback
-and the scan chain) hang behind a BUFx2, an XOR2x2 and one BUFx6f port buffer,
-stacked in a column over the pin and kept from later repair. A data pin can
-rise or fall at either edge while the forwarded clock always makes the same
-transitions, so the forwarded clock's own pin takes an XOR2x1 and a BUFx4f,
-which puts its edge near the middle of the data edges. The flow times both
+Before the tree is built, flow/clock_tree.tcl gives every TX pin the same
+output stage and places it. The stage is an SDFHx4 and an SDFLx4 flip-flop,
+whose other loads (the partner's feedback and the scan chain) hang behind a
+BUFx2, an XNOR2x2 (SLVT) and an INVx6 port driver, which together are the
+pair's XOR and a buffer. The cells of each pin are stacked in a column over
+the pin, so the forwarded clock's column stands in the middle of its lane, and
+they are kept from later repair. The lane's 70 launch flip-flops are then split
+by x into four groups, each with its own leaf, and the lane root stands at the
+middle of the four leaves. The forwarded clock's pin takes one more stage, a
+BUFx4f (SLVT), ahead of its driver (see TX pin skew). The flow times both
 corners in one session, where a generated clock's latency takes the other
-corner's delays, so it leaves the TX pins out of its own repair. Sign-off and
-the TX skew script time them one corner at a time.
+corner's delays, so it leaves the TX pins out of its own repair. Sign-off, the
+TX skew script and the clock-tree step's own report time them one corner at a
+time.
 
-After global routing and ahead of detailed routing, flow/eco.tcl makes the
-changes that the first routed design called for (run 7). Each TX leaf is
-sized up from BUFx12f to BUFx24, because its 70 launch flip-flops saw clock
-edges of 77 to 88 ps at SS. An RX leaf is sized up where the wire estimate
-already gives a sink edge over 50 ps at SS. Scan inputs that reach a scan
-flip-flop directly get a port buffer, and slew is repaired with a 15% margin.
-The reset delay chains of Scan and test go in at the same step. Detailed
-routing then runs once. An ECO on the routed database was tried first, but
-detailed routing rerouted the whole design from it and was stopped.
+Each RX capture flip-flop takes its data through two BUFx2 (RVT) delay
+stages, placed by the same script and kept from repair (see RX capture
+window).
 
-In run 8 the larger leaves did not shorten the edges, which the leaf wire over
-the lane sets, and they moved the clock at the far flip-flops by up to 33 ps
-after hold repair had run. Clock slew, functional hold at FF and the RX and TX
-skews came out worse than in run 7. The leaf sizing is therefore to be
-replaced by two TX leaves a lane and smaller RX groups in the clock-tree step,
-where hold repair follows.
+After global routing and ahead of detailed routing, flow/eco.tcl repairs slew
+and capacitance on the global routes with a 25% slew margin, buffers scan
+inputs that reach a scan flip-flop directly, and inserts the reset delay chains
+of Scan and test. Detailed routing then runs once. No clock cell is changed
+after hold repair. In run 8 the same step sized the TX and RX leaves up after
+hold repair, which moved the clock at the far TX flip-flops by up to 33 ps and
+left functional hold misses at FF. That sizing is gone.
 
 
 Power
@@ -750,23 +751,121 @@ macro Liberty views add 1.345 pJ per clock edge, which is 2 x 1.345 pJ x 1.0625
 GHz = 2.9 mW for each clock pin that runs every cycle, and signoff adds both,
 which counts SRAM power conservatively. The totals are estimates, because the
 views are typical only. The schedule SRAM clocks are gated, since each macro is
-read once per 64 cycles. An elastic-buffer macro draws about 7.7 mW (12 mA at
-0.63 V) in 234 µm², and that current alone would use the whole 18.9 mV through
-1.5 Ω of grid. These macros therefore get extra straps.
+read once per 64 cycles.
+
+The block draws 118.7 mW at SS in the power check, which is 188 mA on each
+rail, or 2.8 W/mm² over the 289.44 x 146.88 µm die. Of the 18.9 mV allowed,
+the largest part is taken where the bump current spreads into the top mesh, so
+the mesh on M8 and M9 is sized from the bump pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - layer
+     - width (µm)
+     - pitch (µm)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the cells and the SRAMs, which take the SRAM pins on M4
+   * - M5 (register files)
+     - 0.12
+     - 1.08
+     - over each register file and its 2 µm halo
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps, shared with signal routing
+   * - M7 (register files)
+     - 0.544
+     - 2.7
+     - over each register file and its 2 µm halo
+   * - M8, M9
+     - 2.0
+     - 10.8
+     - power only, with the block's supply pins on the M9 straps
+
+The pitch is that of one VDD and one VSS strap. Each bump of a rail serves a
+50 x 50 µm area and carries 188 mA / 18 = 10.5 mA. M8 and M9 are 0.40 Ω a
+square in the analysis, so straps of 2.0 µm every 10.8 µm give each rail a
+sheet of 0.40 x 10.8 / 2.0 = 2.2 Ω a square in each direction. The drop
+across a uniformly loaded disk of the same area (radius R = 28 µm), fed at its
+centre over a radius r, is I x Rs / 2π x (ln(R/r) - 1/2). With I = 10.5 mA and
+Rs = 2.2 Ω that is 9.9 mV for a point feed (r = 1.1 µm, one strap width) and
+5.3 mV for a 16 µm pad (r = 4 µm), against 25 mV and 13 mV for the earlier
+1.6 µm straps every 21.6 µm (5.4 Ω a square). The straps are at the 2.0 µm
+maximum width of the layers. V7 arrays of 26 x 7 cuts and V8 arrays of 17 x 18
+cuts join the mesh at each crossing, 0.045 Ω and 0.021 Ω, so the vias add
+well under 1 mV.
+
+The register files set the worst drop. Each draws about 7.7 mW (12 mA) in
+8.36 x 28 µm, six times the current density of a 256x128 SRAM (7.9 mW in
+16.72 x 84 µm). The M5 straps over a register file are therefore five times
+as dense as the core's, to take the current from its M4 pins through many
+vias. A register file is narrower than the 10.8 µm M7 pitch, so without straps
+of its own its current runs along the M6 straps to the next M7 strap of its
+rail. Four M7 straps a rail over each register file take it straight up to
+M8, which lowers the worst register-file drop by about 3 mV (VSS with pad
+feed: 14.8 mV to 12.0 mV). A 256x128 SRAM lies under at least one M7 strap and
+fifteen M6 straps of each rail, and in the analysis its supply pins drop
+6.5 mV at most, so the SRAMs need no straps of their own.
+
+The IR check feeds each bump over its pad (the integration notes give the
+bump array). On a copy of run 8's routed database with this grid rebuilt in it
+(sign-off's power and ir checks), the drop is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - feed
+     - VDD
+     - VSS
+     - worst place
+   * - 16 µm pad over the M9 straps (the sign-off sources)
+     - 1.79% (11.3 mV)
+     - 1.90% (12.0 mV)
+     - clock buffer at (125.9, 45.1) µm, register file of lane 5
+   * - one point a bump on the nearest strap
+     - 2.92% (18.4 mV)
+     - 2.35% (14.8 mV)
+     - clock buffer at (125.9, 45.1) µm, register file of lane 2
+
+The point feed is kept as the bound for a chip that lands a bump on a single
+strap. Note that the analysis counts each macro's Liberty clock energy on top
+of the stated power (the table above), so the SRAM and register-file currents
+are larger than the specification's assumption, and the figures are
+conservative for them.
 
 Notes for integration
 ---------------------
 
-* The IR analysis assumes one VDD and one VSS bump every 50 µm over the block,
-  landing on the M9 straps. These feed points are the sources given to signoff.
-* The 3% limit is the block's own share, from those feed points to the cell
-  rails. Drop above the M9 straps belongs to the chip.
+* The block needs one VDD and one VSS bump every 50 µm in both directions,
+  with the VSS bumps 25 µm above the VDD bumps. Over the die that is 6 x 3
+  bumps a rail, centred, the first VDD bump at (19.72, 10.94) µm and the first
+  VSS bump at (19.72, 35.94) µm. Each bump needs a pad of at least 16 x 16 µm,
+  the customary size for a 50 µm bump pitch, with a full V9 array onto every
+  M9 strap of its own net that lies under the pad, over the pad's whole
+  length. The block's 3% IR budget holds for that feed (1.90% at worst in the
+  analysis). A bump that lands on one M9 strap only still keeps the block
+  within 3% (2.92%), but with almost no margin.
+* The 3% limit is the block's own share, from the pads to the cell rails.
+  Drop above the pads belongs to the chip.
+* The feed points are given to signoff as power sources in
+  signoff/cell_switch.toml, written there by scripts/power_sources.tcl from
+  the floorplan database (SOURCES_FEED=point gives the one-point feed).
 * clk_core insertion is held within 350 ps from the corner pin so that the chip
   can balance it with the neighbouring blocks.
-* The bump feed points are given in signoff/cell_switch.toml as power sources,
-  written there by scripts/power_sources.tcl from the floorplan database: VDD
-  on a 50 µm grid from (25, 25) µm and VSS on the same grid from (50, 25) µm,
-  each moved onto the nearest M9 strap of its net.
 * The forwarded-clock XOR pairs have no reset, so a four-state gate-level
   simulation at the chip shows tx_fclk<i> unknown until each pair's flip-flops
   are given a value. In silicon the pair is right after one rising edge of
@@ -804,7 +903,14 @@ read-side branch takes a chain of BUFx2 cells, sized in a shift-mode session
 on the globally routed design (flow/eco_shift.tcl) until removal and hold leave
 25 ps at both corners. On run 7's database that took 11 to 20 stages a lane. In
 functional mode these paths only carry the asynchronous assertion and the
-synchronizer's one-period bound, which the chain leaves far inside.
+synchronizer's one-period bound, which the chain leaves far inside. mgmt_rst_n
+reaches the management reset registers through its own bypass in the same way
+and missed removal by 6.0 ps at FF (run 8), so it takes a chain from the same
+session.
+
+Each chain ends on a BUFx6f at its last flip-flop, which drives the wire to
+the scan_out pin and its 10 fF load. A BUFx2 there left edges of 362 ps at SS
+on chain 5 (run 8).
 
 
 Size
@@ -955,6 +1061,47 @@ each of the 2,805 bits. Its process grew past 40 GB and was stopped twice (run
 flip-flops. The same read steps, run by hand on the changed RTL, took 51 s and
 1.6 GB. The bench, design and coverage checks of sign-off pass on the change.
 
+After the freeze, the rtl check failed on run 8. It found 1,540 of 12,102
+registers whose next states differ from the RTL, because synthesis had merged,
+recoded or moved registers, and the check then found no partner for them or
+for the registers that they feed. Four modules were changed so that synthesis
+keeps every register of the RTL under its own name. No port, latency or
+register-map entry changed.
+
+.. list-table:: RTL changes for the rtl check
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - module
+     - what synthesis did
+     - change
+   * - cell_framer
+     - merged cell_idle into out_idle, which always held the same value
+     - cell_idle is removed, and out_idle is read back as the idle state of
+       the cell in progress
+   * - elastic_buffer
+     - merged bit 3 of write_count and read_count into write_gray and
+       read_gray, whose top bits are the same
+     - write_count and read_count are 3 bits wide, and the top bit of the
+       binary count is taken from the Gray register
+   * - register_port
+     - recoded core_state one-hot, and mapped the 68 counters as a memory
+       with wider rows
+     - core_state carries the attribute fsm_encoding = "none", and counter
+       is a packed array of 68 x 16 bits
+   * - local_inject
+     - merged look_ptr into the read ports of the per-entry arrays
+     - the seven registered per-entry arrays (entry_state to entry_queue)
+       are packed
+
+On the synthesized netlist of the changed RTL, the rtl check passes. It
+proves 12,806 of 12,916 registers and all 380 outputs. The other 110
+registers are the framers' CRC registers and the bits fed from them, which
+rest on 64 random runs of 20,000 cycles without a difference. The design,
+bench, coverage and mutants checks pass on the changed RTL, with 99.6% of
+lines and 99.2% of branches covered and 29 of 30 and 19 of 20 mutants caught.
+Run 9 is the first layout of this RTL.
+
 SRAM read path
 --------------
 
@@ -1034,39 +1181,94 @@ flip-flops and falling-edge beats in SDFL flip-flops.
      - 98
      - 90
 
-To match about 100 ps of clock insertion within ±50 ps, each data bit needs 50
-to 150 ps from its pin to its flip-flop, which one or two buffers give.
+In run 8 each data bit reached its capture flip-flop through its port buffer
+alone. The data arrived 27 to 57 ps ahead of the capture clock at SS (lanes
+2, 3, 4, 5 and 7 over the ±50 ps target), setup slack was 137 to 147 ps and
+hold slack 75 to 89 ps at SS, and shift mode, where the same inputs are timed
+from the test clock, missed hold by up to 24.3 ps at FF. Each capture
+flip-flop therefore takes its data through two BUFx2 (RVT) stages, about 28
+ps each at SS and 15 ps at FF with their wires. A third stage would put the
+data 23 to 67 ps late at SS, and a single stage would leave shift-mode hold
+about 9 ps short at FF. On the clocked design of run 9's placement (own
+STA, placement parasitics, 5% derate), the two stages give a data-to-clock
+skew of +2 to +42 ps at SS, setup slack of 65 to 84 ps and hold slack of 134
+to 140 ps at SS, and shift-mode hold slack of 13 to 32 ps at FF. Setup and
+hold are not equal, because shift-mode hold at FF sets the number of stages.
 
 TX pin skew
 -----------
 
-Each pin edge is the clock-to-output of one launch flip-flop plus one XOR arc,
-for data and forwarded clock alike. The skew therefore comes only from the
-spread of these arcs, the leaf net and the derate. At SS the SDFH
-clock-to-output is 96 to 98 ps, the SDFL one is 96 to 108 ps, and the XOR2x2
-arcs at 12 fF are 76 to 97 ps. The worst data edge against the forwarded-clock
-edge, with 5% derate on both and 5 ps of leaf skew, is as follows.
+A data or frame pin must switch within 60 ps of its forwarded clock edge. With
+the 30 ps setup and 8 ps hold uncertainty of the constraints, a pin may lag
+its clock edge by 30 ps and lead it by 52 ps, an 82 ps window. The derate
+takes 5% of every stage after the lane root on both paths, early on one and
+late on the other. From the root, each path is a leaf (about 20 ps at SS), a
+clock-to-output (50 to 57 ps), the XNOR (22 to 42 ps) and the driver (13 to 20
+ps), about 130 ps, so the derate costs about 13 ps on each side of the window
+at SS and 7 ps at FF.
+
+A data pin can rise or fall at either edge, while the forwarded clock always
+rises at the rising edge and falls at the falling edge. The spread between the
+arcs of the stage therefore counts in full. With an SDFHx4 and SDFLx4 pair at a
+clock edge of 20 ps and the 10 fF pin load, the arcs of the candidate stages
+give the following worst lag and lead of a data pin against a forwarded clock
+with the same stage, on both edges (own STA of a netlist of one pin per stage,
+without wires or derate).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - edge
+   * - stage after the pair
      - SS (ps)
      - FF (ps)
-   * - rising beat (SDFH)
-     - -45 to +44
-     - -25 to +26
-   * - falling beat (SDFL)
-     - -41 to +57
-     - -23 to +28
+     - width used at SS (ps)
+   * - XOR2x2 (LVT), BUFx6f (LVT), as in run 8
+     - -14 to +14
+     - -5 to +6
+     - 28
+   * - XNOR2x2 (SLVT), INVx6 (LVT)
+     - -14 to +12
+     - -7 to +6
+     - 23
+   * - XNOR2x2 (SLVT), INVx11 (LVT)
+     - -12 to +11
+     - -7 to +6
+     - 22
 
-The falling beat at SS comes within 3 ps of the ±60 ps target, because the SDFL
-clock-to-output differs by 12 ps between rising and falling outputs. On the
-routed design (run 7) the pins reach -49.4 to +65.0 ps at SS and -31.6 to +41.7
-ps at FF, so six lanes miss at SS by up to 5 ps. In run 8, with the TX leaves
-sized up to BUFx24 ahead of detailed routing, the pins reach -55.0 to +70.1 ps
-at SS and -35.8 to +48.5 ps at FF, and six lanes miss at SS by up to 10 ps.
+The INVx11 saves 1 ps and loads the XNOR more, so the stage is XNOR2x2 (SLVT)
+with INVx6 (LVT). Run 8 gave the forwarded clock an XOR2x1 and a BUFx4f of its
+own, whose arcs differ from the data pins' by up to 33 ps, which made most of
+its setup misses.
+
+The window's centre is 11 ps on the lead side. In the placed design a pin edge
+through the XNOR's falling output and the driver's rising output is about 20
+ps slower than one through the other two arcs. The forwarded
+clock's slow arc falls on the rising edge, where the data tends to lead, and
+its fast arc on the falling edge, where the data tends to lag. One more
+stage ahead of the forwarded clock's driver moves both of its edges later,
+toward the middle of the window. On the clocked design before routing (own
+STA of the clock-tree database, placement parasitics, 5% derate), a BUFx2
+(LVT) there, 26 to 33 ps at SS, left setup slack of 11 to 19 ps and hold
+slack of -4 to -13 ps at SS (run 8's placement). A BUFx2 (SLVT), about 15 ps,
+left 5 to 15 ps and -8 to +3 ps at SS, with 17 to 22 ps and 20 to 26 ps at FF
+(the placement of run 9's RTL), so the edge still sat about 4 ps late. The stage is therefore a BUFx4f (SLVT), about
+10 ps at SS and 6 ps at FF in the arcs above.
+
+The window left at SS is only 2 to 11 ps a lane in that STA, where the arcs
+and the derate alone would leave about 30 ps. The rest is taken by the
+differences between the leaves and between the flip-flops' loads and wires,
+which are still to be found.
+
+The four leaves of a lane stand on wires of about equal length from the
+root, and each drives 17 or 18 flip-flops within about 4 µm, so the arrival
+spread across the launch flip-flops of a lane is a few picoseconds. In run 8 a
+single leaf drove all 70 launch flip-flops over the lane's width, which left
+the far ones 12 ps late at SS with 67 ps edges.
+
+In run 8, with one leaf a lane, the stage of run 8 and the TX leaves sized up
+to BUFx24 ahead of detailed routing, the pins reached -55.0 to +70.1 ps at SS
+and -35.8 to +48.5 ps at FF, and six lanes missed at SS by up to 10 ps.
 
 Clock insertion
 ---------------

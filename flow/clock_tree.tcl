@@ -104,7 +104,7 @@ proc add_clock_net { name } {
 
 set trunk_master BUFx24_ASAP7_75t_SL
 set spine_master BUFx24_ASAP7_75t_SL
-set feed_master BUFx12f_ASAP7_75t_SL
+set tx_root_master BUFx12f_ASAP7_75t_SL
 set leaf_master BUFx12f_ASAP7_75t_SL
 set tap_master BUFx4_ASAP7_75t_SL
 
@@ -186,37 +186,173 @@ foreach rib {0 1 2 3} {
   puts [format "Rib %d: %d sinks" $rib [llength [dict get $rib_sinks $rib]]]
 }
 
-# Give each lane its TX leaf, fed from its rib through a chain as deep as the tree builder's levels
-set tx_leaf_depth 3
+# Give every TX pin the same output stage
+# Each pin's edge is its pair's XNOR and an inverter, with the same cells on data, frame and forwarded clock pins. Of
+# the stages that the Liberty arcs allow, XNOR2x2 (SLVT) with INVx6 (LVT) has the smallest spread between the rise and
+# fall arcs at SS and FF. Repair buffers between the gate and the port buffer are taken out, and the stage is kept from
+# later repair.
+set xnor_master [$db findMaster XNOR2x2_ASAP7_75t_SL]
+set port_inverter_master [$db findMaster INVx6_ASAP7_75t_L]
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_L]
+set fclk_delay_master [$db findMaster $::env(TX_FCLK_DELAY_CELL)]
+set isolation_count 0
+set tx_fixed {}
+set tx_columns [dict create]
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^tx_(data|frame|fclk)([0-9])} [$bterm getName] -> kind lane] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver [[$port_net getFirstOutput] getInst]
+  if { ![string match BUF* [[$driver getMaster] getName]] } {
+    error "TX pin [$bterm getName] has no port buffer"
+  }
+
+  # Remove the buffers between the XOR and the port buffer
+  set feed_net [[$driver findITerm A] getNet]
+  set source [[$feed_net getFirstOutput] getInst]
+  while { [string match BUF* [[$source getMaster] getName]] } {
+    set upstream_net [[$source findITerm A] getNet]
+    foreach iterm [$feed_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $upstream_net
+      }
+    }
+    odb::dbInst_destroy $source
+    odb::dbNet_destroy $feed_net
+    set feed_net $upstream_net
+    set source [[$feed_net getFirstOutput] getInst]
+  }
+  if { ![string match XOR2* [[$source getMaster] getName]] } {
+    error "TX pin [$bterm getName] is not driven through an XOR pair"
+  }
+  $source swapMaster $xnor_master
+  $driver swapMaster $port_inverter_master
+  set stage [list $driver $source]
+  lappend tx_fixed $driver $source
+
+  # Delay the forwarded clock's own stage
+  # A data pin may lag its clock edge by 30 ps and lead it by 52 ps, so the forwarded clock takes one more stage,
+  # which moves its edge about 10 ps later at SS and the data edges toward the middle of that window.
+  if { $kind == "fclk" } {
+    set delay_net [odb::dbNet_create $block [$port_net getName]_delayed]
+    set delay [odb::dbInst_create $block $fclk_delay_master tx_fclk_delay_$lane]
+    [$driver findITerm A] disconnect
+    [$delay findITerm A] connect $feed_net
+    [$delay findITerm Y] connect $delay_net
+    [$driver findITerm A] connect $delay_net
+    set stage [list $driver $delay $source]
+    lappend tx_fixed $delay
+  }
+
+  # Use the strongest scan flip-flops in the pair
+  # The data pairs' flip-flops also feed their partners, so at x1 their extra load alone skews them from the
+  # forwarded clock's pair.
+  set pin_cells {}
+  foreach iterm [$source getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    # Remove repair buffers between the flip-flop and the gate
+    set input_net [$iterm getNet]
+    set flop [[$input_net getFirstOutput] getInst]
+    while { [string match BUF* [[$flop getMaster] getName]] } {
+      set upstream_net [[$flop findITerm A] getNet]
+      foreach load [$input_net getITerms] {
+        if { [$load isInputSignal] } {
+          $load disconnect
+          $load connect $upstream_net
+        }
+      }
+      odb::dbInst_destroy $flop
+      odb::dbNet_destroy $input_net
+      set input_net $upstream_net
+      set flop [[$input_net getFirstOutput] getInst]
+    }
+    set flop_master [[$flop getMaster] getName]
+    if { ![regexp {^SDF([HL])x[0-9]_ASAP7_75t_} $flop_master -> edge] } {
+      error "TX pin [$bterm getName] has $flop_master in its pair"
+    }
+    $flop swapMaster [$db findMaster SDF${edge}x4_ASAP7_75t_L]
+    lappend pin_cells $flop
+
+    # Move every other load of the flip-flop behind a buffer
+    # The partner's feedback and the scan chain would otherwise load the data pairs more than the clock pair.
+    set output_net [$iterm getNet]
+    set isolation_net [odb::dbNet_create $block [$output_net getName]_isolated]
+    set isolation [odb::dbInst_create $block $isolation_master tx_isolation_[incr isolation_count]]
+    [$isolation findITerm A] connect $output_net
+    [$isolation findITerm Y] connect $isolation_net
+    foreach load [$output_net getITerms] {
+      if { [$load isInputSignal] && [$load getInst] != $source && [$load getInst] != $isolation } {
+        $load disconnect
+        $load connect $isolation_net
+      }
+    }
+    lappend pin_cells $isolation
+  }
+
+  # Stack the pin's cells in a column over the pin, port driver lowest
+  # The legalization after the tree takes each cell to the nearest free site.
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set column_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set row [ord::microns_to_dbu 0.27]
+  set level 0
+  foreach inst [concat $stage $pin_cells] {
+    set x [expr { $column_x - [[$inst getMaster] getWidth] / 2 }]
+    set x [expr { $x / [ord::microns_to_dbu 0.054] * [ord::microns_to_dbu 0.054] }]
+    $inst setLocation $x [expr { [$core yMin] + 2 * $level * $row }]
+    $inst setPlacementStatus PLACED
+    incr level
+  }
+}
+foreach inst $tx_fixed {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      $net setDoNotTouch 1
+    }
+  }
+}
+puts "TX output stages fixed: [llength $tx_fixed] cells"
+
+# Give each lane a root and four leaves over its launch flip-flops
+# The flip-flops stand in columns over their pins, so four groups by x of at most 18 each keep every leaf wire short,
+# and the root at the middle of the leaves gives them wires of about equal length. The tree builder hangs each root
+# two levels below its rib, so the launch flip-flops are one stage deeper than the register leaves, which is the
+# falling beat's share of the insertion target.
+set tx_leaves 4
 foreach lane $lanes {
   set lane_sinks [dict get $tx_sinks $lane]
   if { [llength $lane_sinks] != 70 } {
     error "lane $lane has [llength $lane_sinks] launch flip-flops, expected 70"
   }
-
-  # Place the leaf at the middle of its launch flip-flops
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $lane_sinks {
+  set by_x [lsort -real -index 0 [lmap iterm $lane_sinks {
     lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr { $sum_x + [ord::dbu_to_microns $x] }]
-    set sum_y [expr { $sum_y + [ord::dbu_to_microns $y] }]
+    list [ord::dbu_to_microns $x] $iterm
+  }]]
+  set groups {}
+  for { set group 0 } { $group < $tx_leaves } { incr group } {
+    set first [expr { $group * [llength $by_x] / $tx_leaves }]
+    set last [expr { ($group + 1) * [llength $by_x] / $tx_leaves - 1 }]
+    lappend groups [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]
   }
-  set leaf_x [expr { $sum_x / 70 }]
-  set leaf_y [expr { $sum_y / 70 }]
+  set leaf_points [lmap group $groups { pin_middle $group }]
+  set root_x [expr { ([lindex $leaf_points 0 0] + [lindex $leaf_points end 0]) / 2.0 }]
+  set root_y [expr { [tcl::mathfunc::max {*}[lmap point $leaf_points { lindex $point 1 }]] + 3.0 }]
 
-  # Chain the feed buffers down from the spine to the leaf
-  set input_net [lindex $rib_nets [expr { $lane / 2 }]]
-  for { set level 1 } { $level < $tx_leaf_depth } { incr level } {
-    set feed_y [expr { $spine_y + ($leaf_y - $spine_y) * $level / $tx_leaf_depth }]
-    set feed_net [add_clock_net clk_core_tx_feed_${lane}_$level]
-    add_clock_buffer clk_core_tx_feed_buffer_${lane}_$level $feed_master $leaf_x $feed_y $input_net $feed_net
-    set input_net $feed_net
-  }
-  set tx_net [add_clock_net clk_core_tx_$lane]
-  add_clock_buffer clk_core_tx_buffer_$lane $leaf_master $leaf_x $leaf_y $input_net $tx_net
-  foreach iterm $lane_sinks {
-    $iterm connect $tx_net
+  set root_net [add_clock_net clk_core_tx_root_$lane]
+  add_clock_buffer clk_core_tx_root_buffer_$lane $tx_root_master $root_x $root_y \
+    [lindex $rib_nets [expr { $lane / 2 }]] $root_net
+  foreach group $groups point $leaf_points leaf {0 1 2 3} {
+    set tx_net [add_clock_net clk_core_tx_${lane}_$leaf]
+    add_clock_buffer clk_core_tx_buffer_${lane}_$leaf $leaf_master [lindex $point 0] [expr { [lindex $point 1] + 1.0 }] \
+      $root_net $tx_net
+    foreach iterm $group {
+      $iterm connect $tx_net
+    }
   }
 }
 
@@ -257,9 +393,9 @@ set ::memory_taps $memory_sinks
 puts "Memory clock pins held back: [llength $memory_sinks]"
 
 # Build each RX lane's tree in two levels from its pin
-# The capture flip-flops take one leaf, and the lane's other sinks leaves of about 40 pins each, all under one
-# root buffer beside the pin. Every sink is then two buffers from the pin, so the capture clock stays within the
-# data pins' own delay and the lane's other registers within a few picoseconds of it.
+# The capture flip-flops take two leaves, split by x, and the lane's other sinks leaves of about 30 pins each, all
+# under one root buffer beside the pin. Every sink is then two buffers from the pin, and no leaf drives more sinks
+# than the 60 ps clock slew at TT allows.
 set rx_root_master BUFx16f_ASAP7_75t_SL
 set rx_leaf_master BUFx12f_ASAP7_75t_SL
 foreach lane $lanes {
@@ -302,7 +438,7 @@ foreach lane $lanes {
       lappend others $iterm
     }
   }
-  set groups [cluster_pins $others [expr { int(ceil([llength $others] / 40.0)) }]]
+  set groups [cluster_pins $others [expr { int(ceil([llength $others] / 30.0)) }]]
 
   # Put the root beside the pin and one leaf at the middle of each group
   set pin_box [lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0]
@@ -312,9 +448,14 @@ foreach lane $lanes {
     $iterm disconnect
   }
   add_clock_buffer rx_fclk${lane}_root_buffer $rx_root_master $pin_x [expr { $core_y0 + 3.0 }] $clock_net $root_net
-  set capture_pins [lmap inst $captures { $inst findITerm CLK }]
+  set by_x [lsort -real -index 0 [lmap inst $captures {
+    list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [$inst findITerm CLK]
+  }]]
+  set half [expr { [llength $by_x] / 2 }]
+  set capture_groups [list [lmap entry [lrange $by_x 0 [expr { $half - 1 }]] { lindex $entry 1 }] \
+    [lmap entry [lrange $by_x $half end] { lindex $entry 1 }]]
   set leaf 0
-  foreach group [concat [list $capture_pins] $groups] {
+  foreach group [concat $capture_groups $groups] {
     lassign [pin_middle $group] leaf_x leaf_y
     set leaf_net [add_clock_net rx_fclk${lane}_leaf_$leaf]
     add_clock_buffer rx_fclk${lane}_leaf_buffer_$leaf $rx_leaf_master $leaf_x $leaf_y $root_net $leaf_net
@@ -325,6 +466,29 @@ foreach lane $lanes {
   }
   puts [format "RX lane %d: %d capture flip-flops, %d other sinks in %d leaves" $lane [llength $captures] \
     [llength $others] [llength $groups]]
+
+  # Delay the data into each capture flip-flop
+  # The capture clock comes two buffers after the pin, so the data would arrive about 50 ps ahead of it at SS and
+  # miss hold in shift mode at FF. The stages are kept from later repair.
+  set stages $::env(RX_DATA_DELAY_STAGES)
+  set delay_master [$db findMaster $::env(RX_DATA_DELAY_CELL)]
+  foreach inst $captures {
+    set data_pin [$inst findITerm D]
+    lassign [$inst getLocation] x y
+    set name [string map {\\ {} / _ . _ [ _ ] _ $ _} [$inst getName]]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set input_net [$data_pin getNet]
+      set delayed_net [odb::dbNet_create $block rx_data_delay_${name}_$stage]
+      set delay [odb::dbInst_create $block $delay_master rx_data_delay_buffer_${name}_$stage]
+      [$delay findITerm A] connect $input_net
+      $data_pin disconnect
+      [$delay findITerm Y] connect $delayed_net
+      $data_pin connect $delayed_net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+    }
+  }
 }
 
 # Connect the new buffers to the supplies

@@ -69,11 +69,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
-# The fishbone script builds the trunk, the spine and the TX leaves, and hands the rib nets to the tree builder.
+# The fishbone script builds the trunk, the spine, the TX lane trees and the RX lane trees, and hands the rib nets to
+# the tree builder.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
+export TX_FCLK_DELAY_CELL = BUFx4f_ASAP7_75t_SL
+export RX_DATA_DELAY_CELL = BUFx2_ASAP7_75t_R
+export RX_DATA_DELAY_STAGES = 2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

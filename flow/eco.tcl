@@ -6,7 +6,6 @@ source $::env(ECO_DELAY_PROC)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Note the cells before the changes
 set before [dict create]
@@ -14,44 +13,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Choose the clock leaves to size up
-# The TX leaves each drive 70 launch flip-flops, and their sinks saw 77 to 88 ps at SS once routed (run 7), so every
-# one is sized up. An RX leaf is sized up where the estimate already gives a sink over 50 ps at the slow corner.
-set resize {}
-foreach inst [get_cells clk_core_tx_buffer_*] {
-  lappend resize [get_full_name $inst]
-}
-foreach inst [get_cells rx_fclk*_leaf_buffer_*] {
-  set output [get_pins -of_objects $inst -filter "direction==output"]
-  set worst 0
-  foreach sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-    foreach edge {rise fall} {
-      set slew [get_property $sink slew_max_$edge]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  if {$worst > 50.0} {
-    puts [format "%s: sink slew %.1f ps" [get_full_name $inst] $worst]
-    lappend resize [get_full_name $inst]
-  }
-}
-
+# Repair slew and capacitance on the global routes
+# Placement estimates left a few crossbar and circuit-table nets over the limit once routed, so repair reads the
+# global routes and keeps a wider margin.
+estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 15
 
 # Insert the shift-mode reset delays
 source $::env(RESULTS_DIR)/5_1_eco_shift.tcl
-
-# Size up the clock leaves
-foreach name $resize {
-  set inst [get_cells $name]
-  set master [get_property $inst ref_name]
-  if {$master eq "BUFx12f_ASAP7_75t_SL" || $master eq "BUFx16f_ASAP7_75t_SL"} {
-    puts "$name: $master to BUFx24_ASAP7_75t_SL"
-    replace_cell $inst BUFx24_ASAP7_75t_SL
-  }
-}
 
 # Buffer scan inputs that reach a flip-flop directly
 foreach port [get_ports scan_in*] {
@@ -73,11 +43,6 @@ foreach port [get_ports scan_in*] {
       -buffer_name eco_${name}_buffer -net_name eco_$name
   }
 }
-
-# Repair slew and capacitance
-# The scan-out port buffers drive long wires to the north edge, and a few circuit-table nets end near the limit.
-estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 10
 
 # Legalize the new and changed cells only
 set changed {}

@@ -10,6 +10,6 @@ proc add_reset_delays {lane pin_name count {first 0}} {
   set y [expr {double([lindex $location 1]) / $micron}]
   for {set index $first} {$index < $first + $count} {incr index} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list $x $y] -buffer_name eco_rx_reset_delay_${lane}_$index -net_name eco_rx_reset_${lane}_$index
+      -location [list $x $y] -buffer_name eco_reset_delay_${lane}_$index -net_name eco_reset_${lane}_$index
   }
 }

@@ -15,22 +15,23 @@ estimate_parasitics -placement
 # In shift mode test_mode bypasses the reset synchronizers, so rx_rst_n<i> reaches the clk_core registers of the
 # elastic buffer's read side as data. The port launches against the early lane clock and those registers sit at the
 # end of the clk_core tree, so each lane gets a delay chain on its read-side branch until removal and hold are met.
+# mgmt_rst_n reaches the management registers through its own bypass in the same way and gets a chain as well.
 set target 25.0
 set delay_cell BUFx2_ASAP7_75t_R
 set corners {slow fast}
 
 proc lane_slack {lane corner} {
-  set paths [find_timing_paths -from [get_ports rx_rst_n$lane] -to [get_clocks clk_core] \
+  set paths [find_timing_paths -from [get_ports [reset_port $lane]] -to [get_clocks [reset_clock $lane]] \
     -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
-    error "no shift-mode path from rx_rst_n$lane to clk_core"
+    error "no shift-mode path from [reset_port $lane] to [reset_clock $lane]"
   }
   return [get_property [lindex $paths 0] slack]
 }
 
 # Find the read-side input pin that the port reaches first
 proc branch_pin {lane} {
-  set path [lindex [find_timing_paths -from [get_ports rx_rst_n$lane] -to [get_clocks clk_core] \
+  set path [lindex [find_timing_paths -from [get_ports [reset_port $lane]] -to [get_clocks [reset_clock $lane]] \
     -path_delay min -corner slow -group_path_count 1 -endpoint_path_count 1] 0]
   set port_buffer ""
   foreach point [get_property $path points] {
@@ -44,7 +45,7 @@ proc branch_pin {lane} {
     }
     return $pin
   }
-  error "no read-side branch found for rx_rst_n$lane"
+  error "no branch found for [reset_port $lane]"
 }
 
 proc add_delays {lane pin count first} {
@@ -52,15 +53,23 @@ proc add_delays {lane pin count first} {
   add_reset_delays $lane [get_full_name $pin] $count $first
 }
 
+proc reset_port {lane} {
+  return [expr {$lane eq "mgmt" ? "mgmt_rst_n" : "rx_rst_n$lane"}]
+}
+
+proc reset_clock {lane} {
+  return [expr {$lane eq "mgmt" ? "clk_mgmt" : "clk_core"}]
+}
+
 # Measure one stage on lane 0 at each corner
-set lanes {0 1 2 3 4 5 6 7}
+set lanes {0 1 2 3 4 5 6 7 mgmt}
 set pins [dict create]
 set before [dict create]
 foreach lane $lanes {
   dict set pins $lane [branch_pin $lane]
   foreach corner $corners {
     dict set before $lane $corner [lane_slack $lane $corner]
-    puts [format "rx_rst_n%d %s: slack %.1f ps at %s" $lane $corner [dict get $before $lane $corner] \
+    puts [format "%s %s: slack %.1f ps at %s" [reset_port $lane] $corner [dict get $before $lane $corner] \
       [get_full_name [dict get $pins $lane]]]
   }
 }
@@ -109,9 +118,9 @@ estimate_parasitics -placement
 foreach lane $lanes {
   foreach corner $corners {
     set slack [lane_slack $lane $corner]
-    puts [format "rx_rst_n%d %s: %d stages, slack %.1f ps" $lane $corner [dict get $added $lane] $slack]
+    puts [format "%s %s: %d stages, slack %.1f ps" [reset_port $lane] $corner [dict get $added $lane] $slack]
     if {$slack < 0} {
-      error "rx_rst_n$lane still misses removal or hold at $corner"
+      error "[reset_port $lane] still misses removal or hold at $corner"
     }
   }
 }

@@ -186,13 +186,15 @@ foreach chain $chains {
   }
 
   # Drive scan_out from the last QN through a new buffer
+  # The buffer stands at the last flip-flop and drives the wire to the pin and its 10 fF load. A BUFx2 there left
+  # 362 ps edges at SS on the longest chain (run 8), so it is a BUFx6f.
   set last [lindex $flops end]
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
   prune $old_net
   regexp {_ASAP7_75t_([A-Z]+)$} [[$last getMaster] getName] -> vt
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] scan_chain${index}_out_buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_$vt] scan_chain${index}_out_buffer]
   lassign [$last getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
