@@ -229,6 +229,13 @@ check-views-cases: $(STAMPS)/views
 	done; \
 	exit $$failed
 
+# Layout picture of the final database: macros, placed cells and the clock's fishbone
+.PHONY: picture
+picture: $(STAMPS)/finish
+	PICTURE_DATABASE=$(RESULTS)/6_final.odb PICTURE_OUTPUT=$(VIEWS)/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	@test -s $(VIEWS)/layout.png || { echo "picture: no image written"; exit 1; }
+
 # Floorplan and scan check
 CHECK_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_FLOORPLAN = CHECK_SYNTH_DATABASE=$(RESULTS)/1_synth.odb \

@@ -17,28 +17,36 @@ Sign-off repeats the nine runs for every mutant and netlist, so they are kept
 well under 40 s together. The simulator's time goes to clock edges: each
 clk_core edge evaluates the whole core, and each lane adds its own time steps.
 
-Outside the workload run, a schedule page of 2,304 register writes is made
-with clk_mgmt at 0.5 ns. The register port crosses levels only, so this
-shortens each write from about 17 to about 13 core cycles and changes nothing
-else. The lanes start sooner in the other runs, and their counts of checked
-slots and cells move by a few percent. The workload run and its figures are
-unchanged.
+Two changes keep the runs short without changing what they check:
+
+- Outside the workload run, a schedule page of 2,304 register writes is made
+  with clk_mgmt at 0.5 ns. The register port crosses levels only, so this
+  shortens each write from about 17 to about 13 core cycles and changes
+  nothing else.
+- Each lane model drives a beat in the same time step as the clock edge that
+  takes it, with the beat assigned first, so a lane costs two time steps per
+  cycle instead of four. The capture flip-flops take the same beats.
+
+The lanes start sooner in the other runs, so their counts of checked slots and
+cells move by a few percent. The workload run and its figures are unchanged.
+A race of this kind between the RTL and the zero-delay netlists was found once
+before, so the gate-level check was run with the new lane model on both
+netlists of run 8, and passed 18 of 18.
 
 .. list-table:: Bench run time, nine runs together
    :header-rows: 1
 
    * - testbench
      - run time in sign-off (rtl_simulation_s)
-   * - before the change
+   * - before both changes
      - 38.5 s and 41 s
-   * - with the faster page writes
-     - 38.6 s, with a layout flow running on the same machine
+   * - faster page writes only, with a layout flow running
+     - 38.6 s
+   * - both changes
+     - 32.4 s and 33.6 s
 
-A lane model that drives each beat in the same time step as the clock edge
-that takes it, with the beat assigned first, halves the lanes' time steps and
-brought the runs to 32 to 34 s. It is not in the testbench yet, because its
-order within one time step has not been run on the netlists. A race of that
-kind between the RTL and the zero-delay netlists was found once before.
+The times are sign-off's own figure, taken with the machine at a load of 5 to
+27 on 15 cores.
 
 Surviving mutants
 =================

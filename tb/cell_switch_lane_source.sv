@@ -86,16 +86,16 @@ module cell_switch_lane_source
         mark = !mark;
       word = (synced && current_data && word_index < 8) ? current[64*word_index +: 64] : 64'd0;
 
-      // Drive the two beats centred between clock edges
-      #((edge_time - period / 4.0 - $realtime) > 0.0 ? (edge_time - period / 4.0 - $realtime) : 0.0);
+      // Drive each beat with the clock edge that takes it
+      // The beat is assigned ahead of the edge in the same time step, so the capture flip-flop takes it.
+      // Two time steps per cycle instead of four keep the eight lanes cheap to simulate.
+      #((edge_time - $realtime) > 0.0 ? (edge_time - $realtime) : 0.0);
       rx_data = word[31:0];
       rx_frame = {idle, start};
-      #(edge_time - $realtime);
       rx_fclk = 1'b1;
-      #(edge_time + period / 4.0 - $realtime);
+      #(edge_time + period / 2.0 - $realtime);
       rx_data = word[63:32];
       rx_frame = {mark, 1'b0};
-      #(edge_time + period / 2.0 - $realtime);
       rx_fclk = 1'b0;
       edge_index++;
     end

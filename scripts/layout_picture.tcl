@@ -1,0 +1,19 @@
+# Layout picture
+
+# Show the macros, the placed cells and the clock's fishbone
+read_db $::env(PICTURE_DATABASE)
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+
+# Highlight the trunk, spine, ribs and lane roots
+foreach pattern {clk_core_trunk_* clk_core_spine* clk_core_rib_* clk_core_tx_root_* rx_fclk*_root} {
+  select -type Net -name $pattern -highlight 0
+}
+
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -resolution 0.25 \
+  $::env(PICTURE_OUTPUT)
+exit
