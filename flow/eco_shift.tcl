@@ -30,7 +30,22 @@ proc lane_slack {lane corner} {
 }
 
 # Find the read-side input pin that the port reaches first
+# mgmt_rst_n has no read side: its chain goes after the port buffer, ahead of every load, so the port buffer's
+# output pin stands for it.
 proc branch_pin {lane} {
+  if {$lane eq "mgmt"} {
+    set bterm [[ord::get_db_block] findBTerm mgmt_rst_n]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set port_buffer [$iterm getInst]
+        if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+          error "mgmt_rst_n has no port buffer"
+        }
+        return [get_pins [get_full_name [get_cells [$port_buffer getName]]]/Y]
+      }
+    }
+    error "mgmt_rst_n drives no cell"
+  }
   set path [lindex [find_timing_paths -from [get_ports [reset_port $lane]] -to [get_clocks [reset_clock $lane]] \
     -path_delay min -corner slow -group_path_count 1 -endpoint_path_count 1] 0]
   set port_buffer ""
@@ -50,7 +65,11 @@ proc branch_pin {lane} {
 
 proc add_delays {lane pin count first} {
   source $::env(ECO_DELAY_PROC)
-  add_reset_delays $lane [get_full_name $pin] $count $first
+  if {$lane eq "mgmt"} {
+    add_net_delays $lane [get_full_name $pin] $count $first
+  } else {
+    add_reset_delays $lane [get_full_name $pin] $count $first
+  }
 }
 
 proc reset_port {lane} {
@@ -128,6 +147,7 @@ foreach lane $lanes {
 # Write the chains for the ECO ahead of detailed routing
 set plan [open $::env(RESULTS_DIR)/5_1_eco_shift.tcl w]
 foreach lane $lanes {
-  puts $plan [list add_reset_delays $lane [get_full_name [dict get $pins $lane]] [dict get $added $lane]]
+  set command [expr {$lane eq "mgmt" ? "add_net_delays" : "add_reset_delays"}]
+  puts $plan [list $command $lane [get_full_name [dict get $pins $lane]] [dict get $added $lane]]
 }
 close $plan
