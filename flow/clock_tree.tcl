@@ -307,15 +307,6 @@ foreach bterm [$block getBTerms] {
     incr level
   }
 }
-foreach inst $tx_fixed {
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      $net setDoNotTouch 1
-    }
-  }
-}
 puts "TX output stages fixed: [llength $tx_fixed] cells"
 
 # Give each lane a root and four leaves over its launch flip-flops
@@ -396,6 +387,7 @@ puts "Memory clock pins held back: [llength $memory_sinks]"
 # The capture flip-flops take two leaves, split by x, and the lane's other sinks leaves of about 30 pins each, all
 # under one root buffer beside the pin. Every sink is then two buffers from the pin, and no leaf drives more sinks
 # than the 60 ps clock slew at TT allows.
+set rx_delays {}
 set rx_root_master BUFx16f_ASAP7_75t_SL
 set rx_leaf_master BUFx12f_ASAP7_75t_SL
 foreach lane $lanes {
@@ -486,13 +478,29 @@ foreach lane $lanes {
       $data_pin connect $delayed_net
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
-      $delay setDoNotTouch 1
+      lappend rx_delays $delay
     }
   }
 }
 
 # Connect the new buffers to the supplies
 global_connect
+
+# Keep the TX output stages and the RX data delays from repair
+# global_connect skips a cell that is already kept from changes, so this comes after it (run 9 left 1,080 such cells
+# without supply connections).
+foreach inst $tx_fixed {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      $net setDoNotTouch 1
+    }
+  }
+}
+foreach inst $rx_delays {
+  $inst setDoNotTouch 1
+}
 
 # Build the last levels on the ribs and the local trees of the other clocks
 # The trunk, spine and TX leaf nets are not listed, so the tree builder leaves them as placed.
