@@ -166,8 +166,8 @@ Review runs
 -----------
 
 The layout runs named above were made on the first routed design (run 7 in the
-run records) and again on run 8, the first ``make signoff`` from an empty
-build. Each result is given with its figure, and what misses is listed among
+run records), again on run 8, the first ``make signoff`` from an empty
+build, and on run 9. Each result is given with its figure, and what misses is listed among
 the open items.
 
 .. list-table::
@@ -180,18 +180,20 @@ the open items.
    * - B1
      - per-lane TX timing at SS and FF, sign-off's output checks and
        scripts/measure_lanes.tcl, one corner a session
-     - open: the TX pins miss by up to 40.1 ps at SS and 18.5 ps at FF in
-       sign-off (run 7: 35.0 and 11.7 ps); pin skew -55.0 to +70.1 ps at SS
-       with six lanes over ±60 ps, within ±60 ps on every lane at FF
+     - open: one pin misses sign-off's window by 0.3 ps at SS, every pin
+       meets it at TT and FF (run 9; run 8: -40.1 ps on 269 pins); pin skew
+       -51.0 to +30.3 ps at SS and -29.9 to +16.8 ps at FF, within ±60 ps on
+       every lane
    * - B2
      - clk_core insertion and skew at SS, scripts/measure_clock.tcl
-     - open: 370.6 ps against 350 ps (run 7: 375.3 ps); skew 121.0 ps, set by
-       the register-file read clocks that are tapped ahead on purpose
+     - insertion met, skew open: 344.3 ps against 350 ps, skew 84.7 ps
+       against 80 ps, set by the register-file read clocks tapped ahead on
+       purpose (run 9; run 8: 370.6 and 121.0 ps)
    * - B3
      - global-route overflow, the channel mouths included
-     - met: overflow 0 on every layer, 23.2% usage (run 8); detailed route
-       with no violation in the router's own count, one M3 corner-spacing
-       marker in sign-off
+     - met: overflow 0 on every layer, 22.8% usage (run 9); detailed route
+       and sign-off's routing and DRC checks with no violation (run 8 had one
+       M3 corner-spacing marker)
    * - B4
      - power and static IR drop with the bump feed points
      - open: 118.6 mW at SS; drop 6.1% on VDD and 7.8% on VSS against 3%

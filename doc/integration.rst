@@ -10,8 +10,8 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-Every figure below comes from run 8 (commit 32e1a2b) unless another run is
-named. The block is not signed off. What is still open is listed at the end,
+Every figure below comes from run 9 (commit 7ed0779 from global route on,
+ad23ae6 before it) unless another run is named. The block is not signed off. What is still open is listed at the end,
 with its figure.
 
 
@@ -104,25 +104,25 @@ SS, also run at FF for this table).
      - FF earliest (ps)
      - FF latest (ps)
    * - rising-edge registers
-     - 308.1
-     - 357.8
-     - 219.5
-     - 263.1
+     - 283.6
+     - 344.3
+     - 201.2
+     - 245.6
    * - falling-edge registers (TX launch)
-     - 339.7
-     - 370.6
-     - 234.3
-     - 266.7
+     - 308.2
+     - 313.8
+     - 211.6
+     - 216.1
    * - SRAM and register-file clocks
-     - 249.5
-     - 294.1
-     - 179.1
-     - 210.1
+     - 259.6
+     - 290.2
+     - 183.3
+     - 205.9
 
 The specification's limit on insertion is 350 ps at SS, which the latest sink
-exceeds by 20.6 ps, and the skew of 121.0 ps at SS is over its 80 ps limit
-because the register files' read clocks are tapped ahead on purpose. The
-timing models' arcs count from the clk_core pin and so include this
+meets by 5.7 ps. The skew of 84.7 ps at SS is over its 80 ps limit, because
+the register files' read clocks are tapped ahead on purpose; at FF it is 62.3
+ps. The timing models' arcs count from the clk_core pin and so include this
 insertion. Balance your tree against the block's port timing in the models
 rather than against one figure of the table.
 
@@ -178,11 +178,14 @@ TX and RX at the pins
 ---------------------
 
 The TX pins are edge-aligned DDR. Each pin, data and forwarded clock alike, is
-driven by a pair of launch flip-flops on one clock leaf and an XOR gate, so the
-skew between a data pin and its tx_fclk<i> is set inside the block and shared
-clock path earns its credit down to the leaf. The RX pins are center-aligned
-DDR, and the capture flip-flops of a lane are two buffers from its rx_fclk<i>
-pin. Keep the 35 wires of each lane matched in length and load between the
+driven by a pair of launch flip-flops, an XNOR gate and an inverter, stacked
+over the pin. A lane's 70 launch flip-flops hang on four leaves under one lane
+root, so the skew between a data pin and its tx_fclk<i> is set inside the
+block and shared clock path earns its credit down to the lane root. The
+forwarded clock's own pin has one more buffer, which puts its edge near the
+middle of the data edges. The RX pins are center-aligned DDR. The capture
+flip-flops of a lane are two buffers from its rx_fclk<i> pin, and each data
+bit reaches its flip-flop through its port buffer and two delay buffers. Keep the 35 wires of each lane matched in length and load between the
 block's pins and the PHY, because the budgets above end at the pins.
 
 The table gives each lane at SS and FF, as scripts/measure_lanes.tcl measures
@@ -202,10 +205,11 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-In run 8 the RX skew misses ±50 ps at SS on lanes 2, 3, 4, 5 and 7 (worst
--57.4 ps on lane 2), while every RX setup and hold slack stays above 75 ps.
-The TX skew misses ±60 ps at SS on lanes 0, 2, 3, 4, 5 and 7 (worst +70.1 ps
-on lane 3). Every lane passes both at FF.
+In run 9 every lane meets both targets at SS and FF. The RX skew is +3.0 to
++31.1 ps at SS and -10.0 to +6.2 ps at FF, and the TX skew -51.0 to +30.3 ps
+at SS and -29.9 to +16.8 ps at FF. Sign-off's own window for the TX pins,
+±60 ps less its uncertainties, is tighter on the lag side: one pin,
+tx_data0[1], misses it by 0.3 ps at SS, and every pin meets it at TT and FF.
 
 
 Resets
@@ -284,7 +288,7 @@ flip-flops of one clock and edge.
      - 280
    * - 1 to 14
      - clk_core, rising
-     - 739 each
+     - 738 or 739 each
    * - 15
      - clk_mgmt, rising
      - 92
@@ -295,7 +299,7 @@ flip-flops of one clock and edge.
      - rx_fclk<i>, rising
      - 236
 
-That is 12,870 flip-flops, and the longest chain shifts in 7.39 µs at 100 MHz.
+That is 12,864 flip-flops (run 9), and the longest chain shifts in 7.39 µs at 100 MHz.
 Every scan flip-flop of the kit passes its value inverted, so a bit leaves
 scan_out[k] inverted once for every flip-flop of chain k. The shift through
 every chain is simulated on the final database by scripts/scan_shift.tcl.
@@ -304,27 +308,29 @@ every chain is simulated on the final database by scripts/scan_shift.tcl.
 Power
 =====
 
-On the sustained workload of the testbench, the block draws 118.6 mW at SS
+On the sustained workload of the testbench, the block draws 119.0 mW at SS
 (the power check of signoff). That figure takes the specification's assumed macro power
 (3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
 on top of the macro views' own clock-pin energy, and rests on typical-only
 macro views, so it is an estimate.
 
-.. note::
+The block's grid ends in 2.0 µm M8 and M9 straps, one VDD and one VSS strap
+every 10.8 µm, and the supply pins of the abstract are those straps. The
+static IR analysis assumes one VDD and one VSS bump every 50 µm in both
+directions, with the VSS bumps 25 µm above the VDD bumps: 6 x 3 bumps a rail,
+centred on the die, the first VDD bump at (19.72, 10.94) µm and the first VSS
+bump at (19.72, 35.94) µm. Each bump needs a pad of at least 16 x 16 µm, the
+customary size at a 50 µm bump pitch, with a full V9 array onto every M9
+strap of its own net that lies under the pad, over the pad's whole length.
+The analysis feeds each bump at points every 2 µm along those straps.
 
-   Run 8 figures. The power grid is being changed, and these numbers will be
-   replaced by those of the release run.
-
-The static IR analysis feeds the grid at one VDD and one VSS bump every 50 µm
-over the block, VDD on a grid from (25, 25) µm and VSS on the same grid from
-(50, 25) µm, each moved onto the nearest M9 strap of its net (18 VDD and 15
-VSS points). Each bump is taken as a single point on its strap, with no pad
-size. On that model the drop at SS is 6.1% on VDD and 7.8% on VSS (49.4 mV
-on VSS at the local injection SRAM), against the specification's 3%, which is
-the block's own share from the bumps to the cell rails. Drop above the M9
-straps is yours. If your bumps do not land as assumed, the drop must be
-computed again.
-
+The specification's 3% is the block's own share, from the pads to the cell
+rails, and drop above the pads is yours. If your bumps do not land as assumed,
+the drop must be computed again. The IR check could not run on run 9, because
+1,080 cells had no supply connection in its database (see the open items). On
+a copy of run 8's database with the same grid, the drop at SS was 1.79% on VDD
+and 1.90% on VSS with the pad feed above, and 2.92% and 2.35% with one point a
+bump, which still keeps the block within 3%, with little margin.
 
 Hand-off views
 ==============
@@ -373,7 +379,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 9 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -412,7 +418,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 8, each with its figure.
+These items are open in run 9, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -421,31 +427,17 @@ These items are open in run 8, each with its figure.
    * - item
      - figure
    * - TX pins against the forwarded clock
-     - output setup misses by up to 40.1 ps at SS, 24.8 ps at TT and 18.5 ps
-       at FF, worst on lane 3. Output hold misses by 3.0 ps on 5 pins of
-       lane 4 at SS.
-   * - functional hold
-     - 48 endpoints miss by up to 14.2 ps at FF, and 1 by 1.8 ps at TT
-   * - shift-mode hold and removal
-     - rx_data<i> and rx_frame<i> reach the capture flip-flops up to 24.3 ps
-       early at FF. mgmt_rst_n misses removal by up to 6.0 ps at FF.
-   * - signal slew
-     - 75 pins over the 320 ps limit at SS, worst 361.8 ps
+     - tx_data0[1] misses sign-off's window by 0.3 ps at SS; every other pin,
+       and every pin at TT and FF, meets it (run 8: 269 pins, -40.1 ps)
    * - clock slew
-     - 319 of 12,906 clock pins over 60 ps at TT, worst 100.1 ps at a TX
-       launch flip-flop of lane 3
-   * - routing and DRC
-     - one M3 corner-spacing marker at (107.56, 65.94) µm
-   * - RTL against netlist
-     - 1,540 of 12,102 registers are not paired by the check, from
-       registers that synthesis merged, recoded or widened
-   * - static IR drop
-     - 6.1% on VDD and 7.8% on VSS at SS, against 3%
-   * - clk_core insertion and skew
-     - 370.6 ps against 350 ps, and 121.0 ps against 80 ps, at SS
-   * - RX data-to-clock skew
-     - -57.4 ps at SS on lane 2, and lanes 3, 4, 5 and 7 also beyond ±50 ps
-   * - TX pin skew
-     - -55.0 to +70.1 ps at SS on six lanes, against ±60 ps
+     - 11 of 12,900 clock pins over 60 ps at TT, worst 73.1 ps on an RX leaf
+       of lane 4
+   * - clk_core skew
+     - 84.7 ps against 80 ps at SS; insertion 344.3 ps meets 350 ps
+   * - supply connections and IR drop
+     - 1,080 delay buffers of the clock-tree step have no supply connection
+       in the database (they sit on the rails, and LVS passes), so the grid
+       check fails and the IR check did not run; fixed in the flow after run
+       9 (87f5b58). IR drop with this grid: 1.79% and 1.90% on a copy of run 8
    * - placed cells
-     - 73,966 cells against about 50,000 planned
+     - 75,334 cells against about 50,000 planned

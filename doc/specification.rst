@@ -1270,24 +1270,85 @@ In run 8, with one leaf a lane, the stage of run 8 and the TX leaves sized up
 to BUFx24 ahead of detailed routing, the pins reached -55.0 to +70.1 ps at SS
 and -35.8 to +48.5 ps at FF, and six lanes missed at SS by up to 10 ps.
 
+On the routed design of run 9, with this stage, the four leaves and the
+BUFx4f on the forwarded clock, the pins reach -51.0 to +30.3 ps at SS and
+-29.9 to +16.8 ps at FF, and every lane is within ±60 ps. Sign-off's window
+is missed by one pin, tx_data0[1], by 0.3 ps at SS.
+
 Clock insertion
 ---------------
 
 From the pin to the farthest sinks, near lane 0, the fishbone runs about 70
 µm south to the spine row, 145 µm west to the middle of the die, and 107 µm
-further west to the lane 0 rib driver, about 320 µm in all before the tree
-builder's levels. Each SLVT BUFx24 stage of the trunk and spine drives 15 to 30
-fF of wire and input load in 30 to 45 ps at SS, and the long wire from the
-second trunk buffer to the middle adds about 30 ps. The rib drivers' outputs
-are reached after about 230 ps at SS, and the tree builder's two or three
-levels and their wires take 120 to 150 ps more, so the register leaves arrive
-at 355 to 385 ps on placement estimates (run 6). That is over the
-specification's 350 ps. The spatial minimum is set by the corner pin and the
-southwest sinks, about 430 µm apart, and the centred spine adds little to it.
-On the routed design, with the fishbone on M6 and M7, the latest register leaf
-is at 375.3 ps at SS (run 7), so the target is missed by 25 ps and stands
-among the open items. In run 8 the latest sink is a TX launch flip-flop of
-lane 3 at 370.6 ps.
+further west to the lane 0 rib driver, about 320 µm in all. The routed design
+of run 8 gives the budget at SS, on the late edge, stage by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - run 8 (ps)
+     - cumulative (ps)
+     - target (ps)
+   * - pin and two trunk buffers (BUFx24)
+     - 69
+     - 69
+     - 69
+   * - spine buffer and half-spine buffer
+     - 109
+     - 178
+     - 178
+   * - rib driver
+     - 39
+     - 217
+     - 217
+   * - levels below the rib, to the register clock pins
+     - 91 to 141
+     - 308 to 358
+     - 2 or 3 levels, 75 to 110
+   * - TX lane (tree levels, root and leaf)
+     - 154 (falling edge)
+     - 371
+     - 115 to 125
+
+The trunk and spine take 217 ps, which the corner pin and the die's width set.
+The target of 350 ps leaves 133 ps below the ribs for the latest sink, and the
+skew target of 80 ps puts the earliest sink, the memory taps included, no
+earlier than 270 ps if the latest is at 350. The tree builder took three or
+four levels below a rib (path depth 3 to 4), which is 90 to 140 ps at SS. The
+TX lanes of run 9 hang their root on the tree builder's second level, so a
+launch flip-flop is one stage deeper than a register leaf.
+
+On the clocked design of run 9 (own STA at SS with clock wires estimated on
+M5, which reads about 30 ps above the routed figures of run 8), the register
+clock pins arrive at 320 to 391 ps and the memory clock gates at 261 ps. Two
+register trees of the project's own design were judged on the same placement
+in place of the tree builder, with the rib driving the upper level directly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - levels below each rib
+     - register clock pins (ps)
+     - memory clock gates (ps)
+   * - tree builder, 3 to 4 levels (run 9)
+     - 320 to 391
+     - 261
+   * - leaves of at most 24 sinks and branches of at most 8 leaves
+     - 300 to 377
+     - 277
+   * - the same, with sub-ribs of at most 8 branches
+     - 300 to 368
+     - 262
+
+Both lower the latest sink by 14 to 23 ps and put most registers 30 to 40 ps
+earlier, but the rib nets then span the whole rib's area, and the spread from
+near to far branches stays at about 70 ps. Neither is in the flow yet. The
+skew target needs the memory taps about 30 ps later than now as well, and the
+register leaves' spread halved, which a tree with balanced wires from each rib
+to its branches has to give.
 
 The SRAM hold check at FF has about 47 ps of clock to output, the SRAM clock
 10 to 50 ps ahead of the register leaves, and 55 ps of hold with the

@@ -43,7 +43,8 @@ netlists of run 8, and passed 18 of 18.
    * - faster page writes only, with a layout flow running
      - 38.6 s
    * - both changes
-     - 32.4 s and 33.6 s
+     - 32.4 s and 33.6 s; 39.6 s in run 9's sign-off, with twelve sign-off
+       jobs and the own checks on the machine
 
 The times are sign-off's own figure, taken with the machine at a load of 5 to
 27 on 15 cores.

@@ -93,6 +93,15 @@ read.
      - 0
      - 1 (M3 corner spacing), LVS clean
      - 73,966 cells, 11,291 um2, 55% utilization
+   * - 9, clock-tree step fixes, new grid and RTL
+     - ad23ae6 to the clock tree, 7ed0779 from global route
+     - GDS, sign-off in full, own checks
+     - -0.3 (1 TX pin, SS)
+     - -0.3 (TX pins, SS)
+     - +4.7 at FF; shift mode +4.7
+     - 0
+     - 0, LVS clean
+     - 75,334 cells, 11,389 um2, 55.6% utilization
 
 The records below give the cause and the fix of each.
 
@@ -104,3 +113,4 @@ The records below give the cause and the fix of each.
    run6_clock_tree
    run7_routed
    run8_signoff
+   run9_signoff
