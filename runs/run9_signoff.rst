@@ -145,7 +145,14 @@ run 9. On a copy of run 8's database with the same grid it was 1.79% and 1.90%
 
 With the rows of signoff/pending brought up to run 9,
 ``signoff run --only grid,routing,ir,drc,slack,electrical,clocks`` was run
-again on the same database: @@RECHECK@@
+again on the same database:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL cell_switch (not signed off): 3 passed; open: grid, ir, slack, clocks
+
+routing, drc and electrical pass, and the four open checks are exactly the
+rows of signoff/pending.
 
 The rtl check passes (7 of 7), which is the first time on a final netlist:
 every register of the RTL edits pairs up. gatesim passes 18 of 18 with the
@@ -224,7 +231,29 @@ builder spread over 61 ps.
 Own checks
 ==========
 
-@@OWNCHECKS@@
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - result
+   * - check-floorplan, on the placed database
+     - 160 checks, 0 failed
+   * - check-scan (scripts/scan_shift.tcl)
+     - pass: 32 chains shift with their recorded lengths and inversions
+   * - check-xcheck (scripts/xcheck.tcl)
+     - pass: no control port unknown from 40 ns after reset
+   * - check-views
+     - 55 checks, 0 failed
+   * - check-targets
+     - fail on clock_skew alone (84.7 ps against 80 ps); clock_insertion
+       344.3 ps, every RX and TX lane at SS and FF, latency 5.5 cycles, SLVT
+       22.2% and utilization 53.6% pass
+   * - bad cases of the floorplan, scan, four-state, view and target checks
+     - every case fails its check, as it must
+
+The margin table of doc/lane_margins.rst is generated from this run's
+check-targets.
 
 The shift-mode session
 ======================
