@@ -134,7 +134,7 @@ read_spef $results/6_final.spef
 set ::clock_tree_built 1
 
 # Write the mode's constraints as read, with every object and port budget resolved
-# The committed constraints source a helper of the sign-off installation, which the chip team does not have.
+# The committed constraints source a script of the sign-off installation, which the chip team does not have.
 if { $task == "constraints" } {
   source $::env(VIEW_SDC)
   write_sdc -no_timestamp -digits 3 $output/cell_switch_$mode.sdc

@@ -90,7 +90,8 @@ It runs `signoff run signoff/cell_switch.toml --only lock,design,bench,mutants,c
 bench on its bad input (`make check-bench-cases`), synthesis, floorplan and global placement with
 the flow's own checks, the floorplan and scan check (`scripts/check_floorplan.tcl`) on the placed
 database and on its bad cases, and `signoff run --early` on the placed database. A clean checkout
-of 0ecf02e took 22 minutes with the default 8 threads and an empty HOME on an otherwise idle machine.
+of e51436c took 27 minutes with the default 8 threads, an empty HOME and an empty environment, while
+sign-off checks of run 9 ran on the same machine (0ecf02e took 22 minutes on an idle machine).
 
     make signoff
 
