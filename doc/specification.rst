@@ -654,22 +654,30 @@ no register, the fishbone among them, on M6 and M7.
      - rib net, one BUFx12f tap, then the SRAM's clock gate, moved next to the
        SRAM clock pin and sized up from ICGx2 to ICGx5
    * - register-file read clock
-     - rib net, three BUFx12f taps
+     - rib net, four BUFx12f taps
    * - RX lane
      - pin, one BUFx16f root beside the pin, then BUFx12f leaves: two for the
-       67 capture flip-flops, split by x, and one for each group of about 30
-       other sinks
+       67 capture flip-flops, split by x, one for the register file's write
+       clock, and one for each group of about 30 other sinks
    * - clk_mgmt
      - the tree builder, from the pin
 
 The memory taps put each SRAM clock ahead of the register leaves around it,
 which gives the SRAM inputs part of their hold margin. Every clk_core sink
-counts in the skew target, the early taps included, so the register files'
-read clocks take three taps: with two they came 121 ps ahead of the latest
-leaves (run 8). The RX capture flip-flops are two buffers from their pin, as
-are the lane's other rx_fclk registers, so the registers after the capture
-flip-flops see only a few picoseconds of skew. No leaf drives more than about
-35 sinks, which the 60 ps clock slew at TT allows.
+counts in the skew target, the early taps included. With two taps the
+register files' read clocks came 121 ps ahead of the latest leaves (run 8),
+and with three 84.7 ps (run 9), so they now take four. Their read paths keep
+more than 600 ps of setup slack at SS (run 9), so the later clock costs them
+nothing. At the clock-tree stage the fourth tap moved them 13.5 ps later, and
+the earliest macro clock is then a schedule SRAM's, 4 ps after them.
+
+The RX capture flip-flops are two buffers from their pin, as are the lane's
+other rx_fclk registers, so the registers after the capture flip-flops see
+only a few picoseconds of skew. No leaf drives more than about 35 sinks, which
+the 60 ps clock slew at TT allows. The register file's write clock pin is 25 fF,
+as much as 50 flip-flop clock pins, so it takes a leaf of its own. In run 9 it
+shared a leaf of 30 flip-flops, and 11 of them had 60.1 to 73.1 ps edges at TT
+(lanes 3 and 4).
 
 Every TX pin is driven by an XOR pair, a rising-edge flip-flop and a
 falling-edge flip-flop whose XOR drives the pin. Each flip-flop is loaded with
@@ -1349,6 +1357,15 @@ near to far branches stays at about 70 ps. Neither is in the flow yet. The
 skew target needs the memory taps about 30 ps later than now as well, and the
 register leaves' spread halved, which a tree with balanced wires from each rib
 to its branches has to give.
+
+The routed design of run 9 met the insertion target (344.3 ps at a
+circuit-table register) and missed the skew target by 4.7 ps. Its earliest
+sinks were the register files' read clocks at 259.6 to 262 ps, and at the
+clock-tree stage the earliest SRAM clock came 17.6 ps after them. The register files' read
+clocks therefore take a fourth tap, which moved them 13.5 ps later at the
+clock-tree stage and leaves the register trees as they were. From the run 9
+figures this gives a skew of about 71 ps, with the earliest sink then a
+schedule SRAM's clock.
 
 The SRAM hold check at FF has about 47 ps of clock to output, the SRAM clock
 10 to 50 ps ahead of the register leaves, and 55 ps of hold with the

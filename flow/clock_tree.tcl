@@ -424,19 +424,27 @@ foreach lane $lanes {
   }
 
   # Split the other sinks into groups by position
+  # The register file's write clock pin takes 25 fF, as much as 50 flip-flops, so it gets a leaf of its own. On a
+  # shared leaf it slowed the edges of the flip-flops beside it past 60 ps at TT (run 9, lanes 3 and 4).
   set others {}
+  set macro_groups {}
   foreach iterm [$clock_net getITerms] {
-    if { [$iterm isInputSignal] && [lsearch -exact $captures [$iterm getInst]] < 0 } {
+    if { ![$iterm isInputSignal] || [lsearch -exact $captures [$iterm getInst]] >= 0 } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      lappend macro_groups [list $iterm]
+    } else {
       lappend others $iterm
     }
   }
-  set groups [cluster_pins $others [expr { int(ceil([llength $others] / 30.0)) }]]
+  set groups [concat $macro_groups [cluster_pins $others [expr { int(ceil([llength $others] / 30.0)) }]]]
 
   # Put the root beside the pin and one leaf at the middle of each group
   set pin_box [lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0]
   set pin_x [ord::dbu_to_microns [$pin_box xMin]]
   set root_net [add_clock_net rx_fclk${lane}_root]
-  foreach iterm [concat $others [lmap inst $captures { $inst findITerm CLK }]] {
+  foreach iterm [concat $others {*}$macro_groups [lmap inst $captures { $inst findITerm CLK }]] {
     $iterm disconnect
   }
   add_clock_buffer rx_fclk${lane}_root_buffer $rx_root_master $pin_x [expr { $core_y0 + 3.0 }] $clock_net $root_net

@@ -2,8 +2,9 @@
 
 # Tap the memory clocks from their ribs
 # The tap buffers stand evenly between the rib driver and the memory clock pin. A clock gate takes one tap and a
-# register file's read clock three, so that each SRAM is clocked a little ahead of the register leaves around it and
-# the register files' read clocks stay within the skew target of the latest leaves (two taps left them 121 ps early).
+# register file's read clock four, so that each SRAM is clocked a little ahead of the register leaves around it and
+# the register files' read clocks stay within the skew target of the latest leaves (with two taps they came 121 ps
+# ahead in run 8, with three 85 ps in run 9; their read paths keep over 600 ps of setup slack).
 set db [ord::get_db]
 set tap_master BUFx12f_ASAP7_75t_SL
 foreach tap $::memory_taps {
@@ -15,7 +16,7 @@ foreach tap $::memory_taps {
   set rib_box [[[ord::get_db_block] findInst clk_core_rib_buffer_$rib] getBBox]
   set rib_x [ord::dbu_to_microns [$rib_box xMin]]
   set rib_y [ord::dbu_to_microns [$rib_box yMin]]
-  set depth [expr { [[$inst getMaster] getType] == "BLOCK" ? 3 : 1 }]
+  set depth [expr { [[$inst getMaster] getType] == "BLOCK" ? 4 : 1 }]
   set input_net [[ord::get_db_block] findNet clk_core_rib_$rib]
   set name [string map {\\ {} / _ . _ [ _ ] _} [$inst getName]]
   for { set level 0 } { $level < $depth } { incr level } {
