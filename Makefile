@@ -170,9 +170,10 @@ $(STAMPS)/finish: $(STAMPS)/route $(DIGESTS)/finish
 HANDOFF := $(BUILD)/handoff
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
-VIEW_SESSION = VIEW_RESULTS=$(RESULTS) VIEW_OUTPUT=$(HANDOFF) VIEW_WORK=$(BUILD)/views \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl
+VIEW_ENVIRONMENT = VIEW_RESULTS=$(RESULTS) VIEW_OUTPUT=$(HANDOFF) VIEW_WORK=$(BUILD)/views \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+VIEW_SESSION = $(VIEW_ENVIRONMENT) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl
+VIEW_MODEL_SESSION = $(VIEW_ENVIRONMENT) $(OPENROAD) -exit -no_init -no_splash -threads 2 flow/views.tcl
 
 .PHONY: views
 views: $(STAMPS)/views
@@ -187,13 +188,22 @@ $(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraint
 	  echo "views: constraints of $$mode"; \
 	  VIEW_TASK=constraints VIEW_MODE=$$mode VIEW_CORNER=SS VIEW_SDC=$$sdc $(VIEW_SESSION) > $$log 2>&1 || \
 	    { tail -20 $$log; exit 1; }; \
-	  for corner in $(VIEW_CORNERS); do \
-	    log=$(BUILD)/views/model_$${mode}_$$corner.log; \
-	    echo "views: timing model of $$mode at $$corner"; \
-	    VIEW_TASK=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc $(VIEW_SESSION) > $$log 2>&1 || \
-	      { tail -20 $$log; exit 1; }; \
-	  done; \
 	done
+	@# Write the timing models side by side, each in its own session with two threads
+	@pids=""; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(BUILD)/views/model_$${mode}_$$corner.log; \
+	    echo "views: timing model of $$mode at $$corner"; \
+	    VIEW_TASK=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc $(VIEW_MODEL_SESSION) > $$log 2>&1 & \
+	    pids="$$pids $$!:$$log"; \
+	  done; \
+	done; \
+	failed=0; \
+	for entry in $$pids; do \
+	  if ! wait $${entry%%:*}; then echo "views: session failed, see $${entry#*:}"; tail -20 $${entry#*:}; failed=1; fi; \
+	done; \
+	exit $$failed
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/cell_switch.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/cell_switch.spef
 	touch $@
