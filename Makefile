@@ -347,6 +347,13 @@ check-function:
 	$(SIGNOFF) run signoff/cell_switch.toml --only $(FUNCTION_CHECKS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	  --out $(BUILD)/signoff/function
 
+# Proofs for the surviving mutants
+# Each survivor of the mutants check is compared with the original RTL in a harness, and each case under
+# tests/cases/mutant_*.sh must be refuted. An undecided proof fails the target.
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	PROOF_SECONDS=120 scripts/mutant_equivalence.sh $(BUILD)/mutant_equivalence
+
 # Testbench on its bad input
 # A transmitter with one pin 20 ps late, in place of rtl/lane_tx.sv, must fail the TX edge check of the bench.
 .PHONY: check-bench-cases
