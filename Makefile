@@ -28,9 +28,9 @@ all: place
 
 # Copy sources by checksum
 # Unchanged files keep their old times, so a fresh checkout rebuilds nothing.
-SYNCED := $(shell mkdir -p $(SOURCE) && rsync -rc --delete --exclude '*~' rtl constraints flow $(SOURCE)/ && echo done)
+SYNCED := $(shell mkdir -p $(SOURCE) && rsync -rc --delete --exclude '*~' rtl constraints flow scripts $(SOURCE)/ && echo done)
 ifneq ($(SYNCED),done)
-  $(error cannot copy rtl, constraints and flow into $(SOURCE))
+  $(error cannot copy rtl, constraints, flow and scripts into $(SOURCE))
 endif
 
 # Digest the inputs of each stage
@@ -45,6 +45,8 @@ FLOORPLAN_INPUTS := flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_enab
 PLACE_INPUTS := flow/global_place.tcl flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
 ROUTE_INPUTS := flow/global_route.tcl flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
+ECO_ROUTED_INPUTS := flow/eco_routed.tcl flow/eco_routed_fixes.tcl scripts/eco_routed_corner.tcl constraints/func.sdc \
+  constraints/shift.sdc
 FINISH_INPUTS := flow/supply_rc.tcl
 
 define digest
@@ -63,6 +65,7 @@ $(call digest,floorplan,$(FLOORPLAN_INPUTS),Placement)
 $(call digest,place,$(PLACE_INPUTS),Clock tree)
 $(call digest,cts,$(CTS_INPUTS),Routing)
 $(call digest,route,$(ROUTE_INPUTS),Finish)
+$(call digest,eco_routed,$(ECO_ROUTED_INPUTS),Finish)
 $(call digest,finish,$(FINISH_INPUTS),end of file)
 
 # Synthesis
@@ -152,11 +155,56 @@ $(STAMPS)/route: $(STAMPS)/cts $(DIGESTS)/route
 	$(ORFS) route
 	touch $@
 
+# Threshold-voltage swaps on the routed database
+# Each run starts again from the router's own database (ORFS copies 5_3_fillcell.odb to 5_route.odb), so that the
+# stage can be redone without a new detailed route. The TX step tunes the output stages and extracts the parasitics
+# that the later steps read. The clock step slows the taps of memory clocks that come too early for the skew target,
+# the hold step the flip-flops of the hold misses left at FF, and the last sessions time every corner and mode.
+# Every step rewrites 5_route.odb, which the finish step reads.
+ECO_SPEF := $(WORK)/objects/asap7/cell_switch/base/eco_routed/eco_routed.spef
+ECO_FIX = $(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed_fixes.tcl NUM_CORES=2 ECO_FIX_SPEF=$(ECO_SPEF) \
+  ECO_FIX_INPUT=$(RESULTS)/5_route.odb
+
+.PHONY: eco_routed
+eco_routed: $(STAMPS)/eco_routed
+
+$(STAMPS)/eco_routed: $(STAMPS)/route $(DIGESTS)/eco_routed
+	cp -p $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_routed NUM_CORES=1
+	$(ECO_FIX) ECO_FIX_TASK=clock ECO_FIX_CORNER=SS ECO_FIX_SDC=$(SOURCE)/constraints/func.sdc \
+	  ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_5_eco_clock
+	for mode in func shift; do \
+	  $(ECO_FIX) ECO_FIX_TASK=hold ECO_FIX_CORNER=FF ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
+	    ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_6_eco_hold_$$mode || exit 1; \
+	done
+	@pids=""; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    $(ECO_FIX) ECO_FIX_TASK=check ECO_FIX_CORNER=$$corner ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
+	      ECO_FIX_OUTPUT=none RUN_LOG_NAME_STEM=5_7_eco_check_$${corner}_$$mode > /dev/null 2>&1 & \
+	    pids="$$pids $$!:$${corner}_$$mode"; \
+	  done; \
+	done; \
+	failed=0; \
+	for entry in $$pids; do \
+	  log=$(WORK)/logs/asap7/cell_switch/base/5_7_eco_check_$${entry#*:}.log; \
+	  if wait $${entry%%:*}; then grep -h "^Worst slack" $$log; else echo "eco_routed: check failed, see $$log"; \
+	    grep -h -e "^Worst slack" -e "^FAIL" $$log; failed=1; fi; \
+	done; \
+	exit $$failed
+	touch $@
+
+# Routed ECO on its bad inputs
+# Each case forces swaps after the stage's choice, on the router's database, and the stage's checks must fail.
+.PHONY: check-eco-routed-cases
+check-eco-routed-cases: $(STAMPS)/route
+	scripts/eco_routed_cases.sh $(RESULTS)/5_3_fillcell.odb $(BUILD)/cases/eco_routed
+
 # Fill, final report and GDS
 .PHONY: finish
 finish: $(STAMPS)/finish
 
-$(STAMPS)/finish: $(STAMPS)/route $(DIGESTS)/finish
+$(STAMPS)/finish: $(STAMPS)/eco_routed $(DIGESTS)/finish
 	$(ORFS) clean_finish
 	$(ORFS) finish
 	mkdir -p $(VIEWS)
@@ -382,7 +430,7 @@ ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
 # Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
 # $(BUILD)/own_checks.log while the command runs.
 OWN_CHECKS := check-floorplan check-floorplan-cases check-scan check-xcheck check-simulation-cases check-views \
-  check-targets check-targets-cases
+  check-targets check-targets-cases check-eco-routed-cases
 
 .PHONY: signoff
 signoff: views

@@ -10,44 +10,52 @@ module cell_switch_lane_source
   output logic [1:0]  rx_frame
 );
 
-  real period = 0.0;
-  realtime origin = 0.0;
-  longint edge_index = 0;
-  int interval_index = 0;
-  longint interval_edge = 0;
-  longint next_interval_edge = 0;
-  bit synced = 0;
-  cell_t current = '0;
-  bit current_data = 0;
-  int framing = 0;
-  int extra_word = 3;
-  bit silent = 0;
+  // Beats of each forwarded clock cycle
+  // The beats are worked out in a class method and not in the process that drives them,
+  // because the bench build compiles a long process with delays without optimization, and
+  // that process runs at every edge of the lane.
+  class lane_beats;
+    real period = 0.0;
+    realtime origin = 0.0;
+    longint edge_index = 0;
+    int interval_index = 0;
+    longint interval_edge = 0;
+    longint next_interval_edge = 0;
+    bit synced = 0;
+    cell_t current = '0;
+    bit current_data = 0;
+    int framing = 0;
+    int extra_word = 3;
+    bit silent = 0;
+    realtime edge_time = 0.0;
+    logic [63:0] word = '0;
+    bit start = 0;
+    bit idle = 0;
+    bit mark = 0;
 
-  // Edge nearest to the start of upstream interval m
-  function automatic longint interval_start_edge(int m);
-    return longint'($floor(real'(m) * interval_ns / period + 0.5));
-  endfunction
+    // Edge nearest to the start of upstream interval m
+    function longint interval_start_edge(int m);
+      return longint'($floor(real'(m) * interval_ns / period + 0.5));
+    endfunction
 
-  // Run the forwarded clock and the cell stream until the lane is switched off
-  task automatic run_lane();
-    realtime edge_time;
-    longint offset;
-    int slot_index;
-    int word_index;
-    bit start;
-    bit idle;
-    bit mark;
-    logic [63:0] word;
-    period = period_ns / (1.0 + lane_ppm[LANE] * 1.0e-6);
-    origin = network_origin + lane_delay_ns[LANE];
-    edge_index = longint'($ceil(($realtime - origin) / period)) + 2;
-    interval_index = int'($floor(real'(edge_index) * period / interval_ns));
-    if (interval_index < 0)
-      interval_index = 0;
-    interval_edge = interval_start_edge(interval_index);
-    next_interval_edge = interval_start_edge(interval_index + 1);
-    synced = 0;
-    while (lane_clock_on[LANE]) begin
+    // Take the lane settings and find the first edge
+    function void begin_lane(realtime now);
+      period = period_ns / (1.0 + lane_ppm[LANE] * 1.0e-6);
+      origin = network_origin + lane_delay_ns[LANE];
+      edge_index = longint'($ceil((now - origin) / period)) + 2;
+      interval_index = int'($floor(real'(edge_index) * period / interval_ns));
+      if (interval_index < 0)
+        interval_index = 0;
+      interval_edge = interval_start_edge(interval_index);
+      next_interval_edge = interval_start_edge(interval_index + 1);
+      synced = 0;
+    endfunction
+
+    // Work out the time and both beats of the next edge
+    function void next_edge();
+      longint offset;
+      int slot_index;
+      int word_index;
       edge_time = origin + real'(edge_index) * period;
 
       // Place this edge on the upstream slot grid
@@ -85,19 +93,29 @@ module cell_switch_lane_source
       if (word_index == 0 && (framing & ERROR_WIRE_MARK) != 0)
         mark = !mark;
       word = (synced && current_data && word_index < 8) ? current[64*word_index +: 64] : 64'd0;
+      edge_index++;
+    endfunction
+  endclass
+
+  lane_beats beats = new;
+
+  // Run the forwarded clock and the cell stream until the lane is switched off
+  task automatic run_lane();
+    beats.begin_lane($realtime);
+    while (lane_clock_on[LANE]) begin
+      beats.next_edge();
 
       // Drive each beat with the clock edge that takes it
       // The beat is assigned ahead of the edge in the same time step, so the capture flip-flop takes it.
       // Two time steps per cycle instead of four keep the eight lanes cheap to simulate.
-      #((edge_time - $realtime) > 0.0 ? (edge_time - $realtime) : 0.0);
-      rx_data = word[31:0];
-      rx_frame = {idle, start};
+      #((beats.edge_time - $realtime) > 0.0 ? (beats.edge_time - $realtime) : 0.0);
+      rx_data = beats.word[31:0];
+      rx_frame = {beats.idle, beats.start};
       rx_fclk = 1'b1;
-      #(edge_time + period / 2.0 - $realtime);
-      rx_data = word[63:32];
-      rx_frame = {mark, 1'b0};
+      #(beats.edge_time + beats.period / 2.0 - $realtime);
+      rx_data = beats.word[63:32];
+      rx_frame = {beats.mark, 1'b0};
       rx_fclk = 1'b0;
-      edge_index++;
     end
     rx_data = '0;
     rx_frame = '0;

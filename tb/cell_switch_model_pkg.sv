@@ -88,12 +88,21 @@ package cell_switch_model_pkg;
     return (crc << 8) ^ crc_table[crc[15:8] ^ data];
   endfunction
 
+  // CRC of the first 60 bytes of a cell
+  // The loop is a static class method, because the simulator builds that once, while it copies a
+  // package function into every caller with its loop unrolled, which made the bench slow to build.
+  class cell_crc_calculator;
+    static function logic [15:0] crc_of(cell_t data);
+      logic [15:0] crc;
+      crc = 16'hFFFF;
+      for (int k = 0; k < 60; k++)
+        crc = crc_byte(crc, data[8*k +: 8]);
+      return crc;
+    endfunction
+  endclass
+
   function automatic logic [15:0] cell_crc(cell_t data);
-    logic [15:0] crc;
-    crc = 16'hFFFF;
-    for (int k = 0; k < 60; k++)
-      crc = crc_byte(crc, data[8*k +: 8]);
-    return crc;
+    return cell_crc_calculator::crc_of(data);
   endfunction
 
   function automatic logic [15:0] text_crc(string text);

@@ -35,18 +35,23 @@ module cell_switch_tx_monitor
   realtime pin_change [LANE_COUNT] = '{default: 0.0};
   realtime pin_check = 0.0;
 
-  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_pin_edge
-    logic [33:0] pins_seen = '0;
+  logic [7:0] fclk_seen = '0;
+  logic [33:0] pins_seen [LANE_COUNT] = '{default: '0};
 
-    always @(posedge tx_fclk[lane] or negedge tx_fclk[lane])
-      fclk_edge[lane] = $realtime;
-
-    always @(tx_data[32*lane +: 32] or tx_frame[2*lane +: 2])
-      if ({tx_frame[2*lane +: 2], tx_data[32*lane +: 32]} !== pins_seen) begin
-        pins_seen = {tx_frame[2*lane +: 2], tx_data[32*lane +: 32]};
+  // Stamp edges and pin changes of every lane in one block
+  // One block on the whole ports costs the simulator three event checks in each time step
+  // instead of sixteen.
+  always @(tx_fclk or tx_data or tx_frame)
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (tx_fclk[lane] !== fclk_seen[lane]) begin
+        fclk_seen[lane] = tx_fclk[lane];
+        fclk_edge[lane] = $realtime;
+      end
+      if ({tx_frame[2*lane +: 2], tx_data[32*lane +: 32]} !== pins_seen[lane]) begin
+        pins_seen[lane] = {tx_frame[2*lane +: 2], tx_data[32*lane +: 32]};
         pin_change[lane] = $realtime;
       end
-  end
+    end
 
   always @(posedge tx_fclk[0] or negedge tx_fclk[0]) begin
     #(core_period_ns / 4.0);
@@ -78,16 +83,26 @@ module cell_switch_tx_monitor
     first_beat_high = tx_data != '0 || tx_frame != '0;
   end
 
-  // Sample the second beat and assemble words into cells
+  // Sample the second beat mid-way after the falling edge
+  // The words are assembled and checked in a block of their own, on an event, and not after the
+  // delay in this process, because the bench build compiles a long process with delays without
+  // optimization.
+  event second_beat;
+
   always @(negedge tx_fclk[0]) if (!monitor_on) begin
     for (int lane = 0; lane < LANE_COUNT; lane++)
       assembling[lane] = 0;
     current_valid = 0;
     monitor_synced = 0;
   end else begin
+    #(core_period_ns / 4.0);
+    -> second_beat;
+  end
+
+  // Assemble words into cells and check each slot
+  always @(second_beat) begin
     bit lead_start;
     bit lead_mark;
-    #(core_period_ns / 4.0);
     if (tx_fclk != 8'h00 && $realtime > 50.0)
       fail($sformatf("tx_fclk %b while lane 0 is low", tx_fclk));
     if (core_reset_cycles >= 4 && (tx_data != '0 || tx_frame != '0 || first_beat_high))
