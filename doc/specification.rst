@@ -716,6 +716,89 @@ after hold repair. In run 8 the same step sized the TX and RX leaves up after
 hold repair, which moved the clock at the far TX flip-flops by up to 33 ps and
 left functional hold misses at FF. That sizing is gone.
 
+Routed ECO
+----------
+
+The last picoseconds are fixed on the routed database by threshold-voltage
+swaps. Each ASAP7 cell has an SLVT, an LVT and an RVT twin of the same size
+and pin shapes, so a swap moves an edge by a few picoseconds and leaves every
+wire as it is. Only the GDS is streamed again. The stage runs between detailed
+routing and the finish step, starts each time from the router's own database
+(5_3_fillcell.odb) and rewrites 5_route.odb. It has three steps.
+
+1. flow/eco_routed.tcl extracts the parasitics with OpenRCX and the platform's
+   rules, as the final report does, and times the TX pins in six sessions
+   (scripts/eco_routed_corner.tcl), one for each corner and mode, so that
+   every forwarded clock is judged with one corner loaded. For each lane it
+   measures each single swap in the forwarded-clock tile and each of the nine
+   flavour mixes of every pin's XNOR and inverter, and it picks the mix that
+   gives the lane the highest worst slack over pins, corners, modes and both
+   sides of the window. A lane may gain at most one SLVT cell. The choice is
+   applied, timed again and kept only where the lane's worst slack rose, for
+   at most three rounds. The timer crashed after a few dozen incremental
+   updates of swaps on a forwarded clock's own path, so every change on a tile
+   is followed by a full arrival update.
+2. flow/eco_routed_fixes.tcl at SS slows the first tap of each memory clock
+   that comes more than the skew target less 1 ps ahead of the latest register
+   clock pin, first to LVT and then to RVT, and then the memory's clock gate.
+3. The same script at FF, in each mode, swaps the capturing flip-flop of each
+   hold miss under 1 ps to its RVT twin, which takes its data later, and keeps
+   the swap only where the endpoint then has 1 ps. Last, it times setup and
+   hold at SS, TT and FF in both modes and fails on any negative slack.
+
+Step 1 fails, and writes nothing, if the worst TX slack of a corner or the
+floor of a lane falls, if any other endpoint's worst slack falls, if the
+wiring of the 1,128 stage nets or the design's total wire changes, or if the
+design gains more than one SLVT cell a lane. The case
+tests/cases/eco_routed_clock_slow.tcl puts lane 0's tile on RVT after the
+choice, and make check-eco-routed-cases expects the stage to refuse it.
+
+The median change of a pin's worst slack for each swap, measured on run 9,
+shows the size of the steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - swap
+     - SS setup / hold (ps)
+     - TT setup / hold (ps)
+     - FF setup / hold (ps)
+   * - pin XNOR2x2 SLVT to LVT
+     - -10.3 / +6.0
+     - -6.0 / +3.6
+     - -3.6 / +2.2
+   * - pin XNOR2x2 SLVT to RVT
+     - -28.5 / +16.2
+     - -16.1 / +9.5
+     - -9.4 / +5.7
+   * - pin INVx6 LVT to SLVT
+     - +2.7 / -2.0
+     - +1.6 / -1.1
+     - +0.8 / -0.6
+   * - pin INVx6 LVT to RVT
+     - -4.1 / +3.0
+     - -2.5 / +1.8
+     - -1.5 / +1.1
+   * - clock XNOR2x2 SLVT to LVT
+     - +5.0 / -8.7
+     - +3.0 / -4.9
+     - +1.9 / -2.9
+   * - clock BUFx4f SLVT to LVT
+     - +3.3 / -4.5
+     - +2.0 / -2.6
+     - +1.1 / -1.5
+   * - clock INVx6 LVT to SLVT
+     - -1.5 / +2.2
+     - -0.9 / +1.3
+     - -0.6 / +0.7
+
+A swap that needs new wires (a larger cell, an added buffer) is not part of the
+stage. A routed database still holds the global router's guides for every net,
+so a plain detailed route after such a change lays a second route over every
+net. The cause is known, but an incremental reroute of a few nets did not fit
+in 10 GB on this design, and it is left out of the flow.
+
 
 Power
 =====

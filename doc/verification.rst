@@ -49,6 +49,41 @@ netlists of run 8, and passed 18 of 18.
 The times are sign-off's own figure, taken with the machine at a load of 5 to
 27 on 15 cores.
 
+The bench build compiles a long process that contains delays without
+optimization, and it copies each package function into every caller with its
+loops unrolled. The work done at each edge is therefore kept out of such
+processes. Each lane source works out its beats in a method of the class
+lane_beats, and its process only waits and drives the pins. The TX monitor
+assembles and checks the words in a block that the event second_beat starts a
+quarter cycle after each falling edge, and one block records the forwarded
+clock edges and pin changes of all eight lanes. The cell CRC is a static class
+method, so the build holds one copy of it instead of 142. Every run prints the
+same lines as before, to the picosecond, the mutants check catches the same
+mutants (29 of 30 and 19 of 20) and coverage is unchanged (99.6% of lines,
+99.2% of branches). The late TX pin case fails on the same edge check.
+
+.. list-table:: Bench with and without the class methods, with a layout flow on the machine (load 12 to 15)
+   :header-rows: 1
+
+   * - testbench
+     - CPU time of the nine runs, each alone, best of three
+     - rtl_simulation_s
+     - build
+   * - before
+     - 29.4 s
+     - 37.7 s and 33.4 s
+     - 102 s and 114 s
+   * - after
+     - 23.3 s
+     - 28.8 s and 31.9 s
+     - 74 s and 80 s
+
+Most of the remaining time is the design's own evaluation. The clk_core block
+that holds the circuit table's per-entry write loops takes about 30% of the
+simulator's instructions, and the 6 to 9 time steps of each core cycle take
+about a quarter. Neither was changed, because both are in the frozen RTL or
+the simulator.
+
 Surviving mutants
 =================
 
