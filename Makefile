@@ -197,8 +197,19 @@ $(STAMPS)/eco_routed: $(STAMPS)/route $(DIGESTS)/eco_routed
 # Routed ECO on its bad inputs
 # Each case forces swaps after the stage's choice, on the router's database, and the stage's checks must fail.
 .PHONY: check-eco-routed-cases
-check-eco-routed-cases: $(STAMPS)/route
-	scripts/eco_routed_cases.sh $(RESULTS)/5_3_fillcell.odb $(BUILD)/cases/eco_routed
+check-eco-routed-cases: $(STAMPS)/eco_routed
+	scripts/eco_routed_cases.sh $(RESULTS)/5_3_fillcell.odb $(BUILD)/cases/eco_routed $(ECO_SPEF)
+	@mkdir -p $(BUILD)/cases
+	@log=$(WORK)/logs/asap7/cell_switch/base/eco_fixes_tx_slow.log; \
+	if ECO_FIX_EDIT=$(CURDIR)/tests/cases/eco_fixes_tx_slow.tcl $(ECO_FIX) ECO_FIX_TASK=check ECO_FIX_CORNER=SS \
+	    ECO_FIX_SDC=$(SOURCE)/constraints/func.sdc ECO_FIX_OUTPUT=none RUN_LOG_NAME_STEM=eco_fixes_tx_slow \
+	    > $(BUILD)/cases/eco_fixes_tx_slow.log 2>&1; then \
+	  echo "case eco_fixes_tx_slow: check passed, a failure was expected"; exit 1; \
+	elif grep -q "^EDIT: .* is now" $$log && grep -q "^FAIL check" $$log; then \
+	  echo "case eco_fixes_tx_slow: check failed as expected"; grep -h -e "^Worst" -e "^FAIL" $$log; \
+	else \
+	  echo "case eco_fixes_tx_slow: the check did not fail on the edit, see $$log"; exit 1; \
+	fi
 
 # Fill, final report and GDS
 .PHONY: finish
@@ -429,8 +440,8 @@ ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
 # Sign-off: the command in full, with the project's own checks on the final database beside it
 # Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
 # $(BUILD)/own_checks.log while the command runs.
-OWN_CHECKS := check-floorplan check-floorplan-cases check-scan check-xcheck check-simulation-cases check-views \
-  check-targets check-targets-cases check-eco-routed-cases
+OWN_CHECKS := check-eco-routed-cases check-floorplan check-floorplan-cases check-scan check-xcheck \
+  check-simulation-cases check-views check-targets check-targets-cases
 
 .PHONY: signoff
 signoff: views

@@ -41,6 +41,12 @@ read_sdc $sdc
 set db [ord::get_db]
 puts "ECO $task at $corner: $input with [file tail $sdc]"
 
+# Apply a test edit to the loaded copy
+if { [info exists ::env(ECO_FIX_EDIT)] && $::env(ECO_FIX_EDIT) != "" } {
+  puts "EDIT: applying $::env(ECO_FIX_EDIT) to the loaded copy"
+  source $::env(ECO_FIX_EDIT)
+}
+
 proc flavour_twin { master_name flavour } {
   if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem current] } {
     return ""
@@ -173,8 +179,16 @@ if { $task == "clock" } {
   }
 } elseif { $task == "check" } {
   # Report the worst slack of the corner and mode
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set worst {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if { $path == "" } {
+      puts "FAIL check: no constrained path for $delay delay"
+      exit 1
+    }
+    lappend worst [get_property $path slack]
+  }
+  lassign $worst setup hold
   puts [format "Worst slack at %s with %s: setup %.2f ps, hold %.2f ps" $corner [file tail $sdc] $setup $hold]
   if { $setup < 0 || $hold < 0 } {
     report_checks -path_delay [expr { $setup < 0 ? "max" : "min" }] -digits 1
