@@ -407,11 +407,12 @@ check-function:
 	  --out $(BUILD)/signoff/function
 
 # Proofs for the surviving mutants
-# Each survivor of the mutants check is compared with the original RTL in a harness, and each case under
-# tests/cases/mutant_*.sh must be refuted. An undecided proof fails the target.
+# Each survivor of the mutants check is compared with the original RTL in a harness, on lemmas of one lane
+# that are proved first, and each case under tests/cases/mutant_*.sh must be refuted. An undecided proof or
+# one that runs past PROOF_SECONDS fails the target. Four proofs run at a time.
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
-	PROOF_SECONDS=120 scripts/mutant_equivalence.sh $(BUILD)/mutant_equivalence
+	PROOF_SECONDS=300 PROOF_JOBS=4 scripts/mutant_equivalence.sh $(BUILD)/mutant_equivalence
 
 # Testbench on its bad input
 # A transmitter with one pin 20 ps late, in place of rtl/lane_tx.sv, must fail the TX edge check of the bench.

@@ -12,24 +12,32 @@ root=$(dirname "$(dirname "$(realpath "$0")")")
 out=$(realpath -m "${1:-$root/build/mutant_equivalence}")
 yosys=${YOSYS:-yosys}
 abc=${YOSYS_ABC:-yosys-abc}
-seconds=${PROOF_SECONDS:-120}
+smtbmc=${YOSYS_SMTBMC:-yosys-smtbmc}
+seconds=${PROOF_SECONDS:-300}
+jobs=${PROOF_JOBS:-4}
+depth=30
 mkdir -p "$out"
 cd "$root" || exit 2
 
 rtl="rtl/cell_switch_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/regfile_64x64.sv rtl/models/fakeregfile_64x64.sv
   rtl/lane_rx.sv rtl/elastic_buffer.sv rtl/slot_timer.sv"
 probes="read_point head_visible head_mark head_guard upstream_slot next_measured next_slot next_guard pop read_count
-  read_gray write_count write_gray write_first accept drop flush read_reset read_reset_early entry_mark entry_guard"
+  read_gray read_gray_synced write_count write_gray write_gray_synced write_first accept drop flush read_reset
+  read_reset_early rx_reset_request entry_mark entry_guard full cell_accepted write_enable write_entry write_index
+  write_data read_enable read_entry read_word read_cell overflow_toggle overflow_synced overflow_last"
 
 # Build one model
-# Arguments: name, top module, parameter settings, the mutant as a cell selection, a mutate mode and a port,
-# then the clocking. The mutant is made in a copy of elastic_buffer, exactly one cell must match, and the
-# harness instantiates the copy as elastic_buffer_mutant. A model with both clocks is written as AIGER for
-# ABC. A model of clk_core alone is proved by temporal induction in Yosys itself, with the head flags and
-# the overflow event of the buffer cut free.
+# Arguments: name, top module, parameter settings, the mutant as a cell selection, a mutate mode and a port, the
+# module to mutate, then the clocking. The mutant is made in elastic_buffer_mutant, a copy of elastic_buffer that
+# the harness instantiates beside the original, or in elastic_buffer itself, and exactly one cell must match. A
+# model with both clocks maps every flip-flop to a register of the solver step that loads where its clock input
+# is high (scripts/mutant_flip_flops.v), because the harness drives each clock input with the flag of the steps
+# that end in its rising edge. It is written as AIGER for ABC and as SMT-LIB for induction. A model of clk_core
+# alone is proved by temporal induction in Yosys itself, with the head flags and the overflow event of the
+# buffer cut free.
 build() {
-  local name=$1 top=$2 parameters=$3 cell=$4 mode=$5 port=$6 clocking=$7
-  local finish
+  local name=$1 top=$2 parameters=$3 cell=$4 mode=$5 port=$6 target=$7 clocking=$8
+  local finish mutant=""
   if [ "$clocking" = core ]; then
     finish="cutpoint w:u_buffer.head_visible w:u_buffer.head_mark w:u_buffer.head_guard w:u_buffer.overflow_seen
 memory -nomap
@@ -42,10 +50,14 @@ tee -o $out/$name.induction.log sat -tempinduct -prove-asserts -set-assumes -max
   else
     finish="memory -nomap
 memory_map
+dffunmap
+techmap -map scripts/mutant_flip_flops.v
+select -assert-none t:\$*dff* t:\$*dlatch* t:\$sr
+chformal -lower
 opt -fast
-clk2fflogic
 setundef -zero -init
 opt -fast
+write_smt2 -wires $out/$name.smt2
 delete -output
 techmap
 opt -fast
@@ -55,23 +67,29 @@ opt_clean
 stat
 write_aiger -zinit $out/$name.aig"
   fi
+  if [ -n "$cell" ]; then
+    if [ "$target" = elastic_buffer_mutant ]; then
+      mutant="copy elastic_buffer elastic_buffer_mutant"
+    fi
+    mutant="$mutant
+cd $target
+select -set target $cell
+select -assert-count 1 @target
+rename -enumerate -pattern mutant_target% @target
+cd
+dump $target/mutant_target0
+mutate -mode $mode -module $target -cell mutant_target0 -port $port -portbit 0"
+  fi
   local exposed=""
   for wire in $probes; do
     exposed="$exposed elastic_buffer/w:$wire"
   done
   cat > "$out/$name.ys" <<EOF
-read_slang --top elastic_buffer --top lane_rx --top slot_timer --top reset_sync -j 1 --single-unit --compat vcs \
-  --timescale 1ns/1ps --ignore-timing --ignore-assertions -Irtl $(echo $rtl)
-expose lane_rx/w:upstream_slot lane_rx/w:acquire slot_timer/w:guard_last
+read_slang --top elastic_buffer --top lane_rx --top slot_timer --top reset_sync --top regfile_64x64 -j 1 \
+  --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions -Irtl $(echo $rtl)
+expose lane_rx/w:upstream_slot lane_rx/w:acquire lane_rx/w:position slot_timer/w:guard_last
 expose $exposed
-copy elastic_buffer elastic_buffer_mutant
-cd elastic_buffer_mutant
-select -set target $cell
-select -assert-count 1 @target
-rename -enumerate -pattern mutant_target% @target
-cd
-dump elastic_buffer_mutant/mutant_target0
-mutate -mode $mode -module elastic_buffer_mutant -cell mutant_target0 -port $port -portbit 0
+$mutant
 read_verilog -formal -sv scripts/mutant_equivalence.sv
 hierarchy -top $top $parameters
 proc
@@ -82,17 +100,36 @@ EOF
 }
 
 # Prove the assertions of one model
-# First, signal correspondence under the environment's constraints merges what the two lanes share. When
+# With scorr, signal correspondence under the environment's constraints merges what the two lanes share. When
 # nothing but a constant false output is left, the assertions hold. This step can prove but never refute,
 # because a merge may drop a constraint that it relied on. Otherwise PDR runs on the full model with the
-# constraints folded in, and its counterexamples are real. Prints proved, refuted or undecided.
+# constraints folded in, and its counterexamples are real. With induction, yosys-smtbmc checks the first $depth
+# steps from the initial state, with a check that the assumptions leave a path, and then that $depth steps
+# that meet every assertion are never followed by one that fails. Prints proved, refuted or undecided.
 prove() {
-  local name=$1 clocking=$2
-  if [ "$clocking" = core ]; then
+  local name=$1 engine=$2
+  if [ "$engine" = core ]; then
     if grep -q "Induction step proven: SUCCESS" "$out/$name.induction.log"; then
       echo proved
     elif grep -q "model found: FAIL" "$out/$name.induction.log"; then
       echo refuted
+    else
+      echo undecided
+    fi
+    return
+  fi
+  if [ "$engine" = induction ]; then
+    timeout "$seconds" "$smtbmc" -s yices --presat -t $depth "$out/$name.smt2" > "$out/$name.base.log" 2>&1
+    if grep -q "Status: FAILED" "$out/$name.base.log" && grep -q "Assert failed" "$out/$name.base.log"; then
+      echo refuted
+      return
+    elif ! grep -q "Status: PASSED" "$out/$name.base.log"; then
+      echo undecided
+      return
+    fi
+    timeout "$seconds" "$smtbmc" -s yices -i -t $depth "$out/$name.smt2" > "$out/$name.step.log" 2>&1
+    if grep -q "Status: PASSED" "$out/$name.step.log"; then
+      echo proved
     else
       echo undecided
     fi
@@ -121,52 +158,93 @@ prove() {
 }
 
 # Run one job and compare with the expected outcome
-failed=0
+# Arguments: name, expected outcome, top module, parameter settings, engine, then the mutant as for build.
+# Each job writes its lines to its own log, which is printed when the job ends.
 check() {
-  local name=$1 expected=$2 top=$3 parameters=$4 cell=$5 mode=$6 port=$7 clocking=${8:-both}
+  local name=$1 expected=$2 top=$3 parameters=$4 engine=$5 cell=${6:-} mode=${7:-} port=${8:-}
+  local target=${9:-elastic_buffer_mutant} clocking=both start result place
+  [ "$engine" = core ] && clocking=core
   rm -f "$out/$name".*
-  echo "$name: building $top"
-  if ! build "$name" "$top" "$parameters" "$cell" "$mode" "$port" "$clocking"; then
-    echo "$name: FAIL, the model could not be built, see $out/$name.yosys.log"
-    failed=1
-    return
-  fi
-  local place
-  place=$(grep -m 1 'attribute .src' "$out/$name.yosys.log" | sed -E 's/.*"(.*)".*/\1/')
-  echo "$name: $mode at port $port of the cell at $place"
-  echo "$name: proving with a limit of $seconds s"
-  local result
-  result=$(prove "$name" "$clocking")
-  if [ "$result" = "$expected" ]; then
-    echo "$name: $result as expected"
-  else
-    echo "$name: FAIL, $result where $expected was expected, see $out/$name.*.log"
-    failed=1
-  fi
+  start=$(date +%s)
+  {
+    if ! build "$name" "$top" "$parameters" "$cell" "$mode" "$port" "$target" "$clocking"; then
+      echo "$name: FAIL, the model could not be built, see $out/$name.yosys.log"
+      echo FAIL > "$out/$name.result"
+      return
+    fi
+    if [ -n "$cell" ]; then
+      place=$(grep -m 1 'attribute .src' "$out/$name.yosys.log" | sed -E 's/.*"(.*)".*/\1/')
+      echo "$name: $mode at port $port of the cell at $place in $target"
+    fi
+    result=$(prove "$name" "$engine")
+    if [ "$result" = "$expected" ]; then
+      echo "$name: $result as expected, $engine, $(( $(date +%s) - start )) s"
+      echo PASS > "$out/$name.result"
+    else
+      echo "$name: FAIL, $result where $expected was expected, $engine, $(( $(date +%s) - start )) s, see $out/$name.*.log"
+      echo FAIL > "$out/$name.result"
+    fi
+  } > "$out/$name.progress" 2>&1
 }
 
+# Start a job once fewer than $jobs are running
+names=""
+launch() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  names="$names $1"
+  echo "$1: started"
+  ( check "$@"; cat "$out/$1.progress" ) &
+}
+
+echo "proving with $jobs jobs, a limit of $seconds s for each proof and induction over $depth steps"
+
+# Lemmas of one lane
+# Each lemma assumes the ones with lower numbers, and all are proved from the initial state.
+for lemma in 1 2 3 4 5 6 7; do
+  launch "lane_lemma$lemma" proved elastic_buffer_lane "-chparam LEMMA $lemma" induction
+done
+
 # Surviving mutants of the sign-off draw
-# Mutant 24 drops the full condition from cell_accepted, so the words of a dropped cell are written.
+# Mutant 24 drops the full condition from cell_accepted, so the words of a dropped cell are written. The two
+# lanes agree on every output and register-file port but the write enable, which follows the stale words of
+# lemma 6, and two register files written that way give the same read data as long as no stale word is read.
 full_cell='t:$not a:src=rtl/elastic_buffer.sv:149.* %i w:full %co:+[A] %i'
-check mutant24 proved elastic_buffer_equivalence "" "$full_cell" const0 A
+launch mutant24 proved elastic_buffer_equivalence "-chparam REDUCTION 3" pdr "$full_cell" const0 A
+launch mutant24_files proved elastic_buffer_register_files "" pdr
 
 # Mutant 96 accepts a marked cell at any read point after the guard cell.
-# The first proof assumes that the original lane never meets such a read point, the second proves that from
-# the slot grid, and the third proves what the second assumes about guard cells.
+# The first proof assumes that the original lane never meets such a read point, and the second proves that
+# from the slot grid and lemma 7.
 first_cell='t:$not a:src=rtl/elastic_buffer.sv:253.* %i w:upstream_first %co:+[A] %i'
-check mutant96 proved elastic_buffer_equivalence "-chparam REDUCTION 1" "$first_cell" const1 Y
-check mutant96_grid proved elastic_buffer_grid "" "$first_cell" const1 Y core
-check mutant96_guard proved elastic_buffer_guard "" "$first_cell" const1 Y
+launch mutant96 proved elastic_buffer_equivalence "-chparam REDUCTION 1" pdr "$first_cell" const1 Y
+launch mutant96_grid proved elastic_buffer_grid "" core "$first_cell" const1 Y
 
 # Mutants that the bench catches must be refuted
-# Each runs twice, the second time under the assumption of the first proof of mutant 96, which must not hide it.
+# Each runs in the plain comparison and under the assumptions of the first proofs of both mutants, which must
+# not hide it. Its change to elastic_buffer itself must also break the lemma that the case names, if any.
 for case in tests/cases/mutant_*.sh; do
-  cell="" mode="" port=""
+  cell="" mode="" port="" lemma=""
   # shellcheck source=/dev/null
   . "$case"
   name=$(basename "$case" .sh)
-  check "$name" refuted elastic_buffer_equivalence "" "$cell" "$mode" "$port"
-  check "${name}_reduced" refuted elastic_buffer_equivalence "-chparam REDUCTION 1" "$cell" "$mode" "$port"
+  launch "$name" refuted elastic_buffer_equivalence "" pdr "$cell" "$mode" "$port"
+  launch "${name}_reduced" refuted elastic_buffer_equivalence "-chparam REDUCTION 1" pdr "$cell" "$mode" "$port"
+  launch "${name}_ports" refuted elastic_buffer_equivalence "-chparam REDUCTION 3" pdr "$cell" "$mode" "$port"
+  if [ -n "$lemma" ]; then
+    launch "${name}_lemma$lemma" refuted elastic_buffer_lane "-chparam LEMMA $lemma" induction "$cell" "$mode" "$port" \
+      elastic_buffer
+  fi
+done
+
+wait
+
+failed=0
+for name in $names; do
+  if [ "$(cat "$out/$name.result" 2>/dev/null)" != PASS ]; then
+    failed=1
+  fi
 done
 
 if [ $failed -ne 0 ]; then
