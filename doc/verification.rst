@@ -110,16 +110,18 @@ them. Both are in rtl/elastic_buffer.sv, and every lane has the same RTL.
      - After a guard cell, an aligned lane takes a marked cell at any read
        point instead of only at the measured slot.
 
-By the argument below, no input that the specification allows makes either
-mutant change an output, so no test was added for them.
+Both mutants are proved equivalent to the original lane under every input that
+the specification allows (see Formal check), so no test was added for them.
 
-For mutant 24, the buffer is full when a cell is dropped, so the newest cell is
-eighth in line. The overflow flushes the buffer about four clk_core cycles after
-the drop, and the read side takes at most one cell per cycle, so the newest cell
-is discarded before it can be read. Its entry is written again in full before it
-is next read. A guard cell of seven words leaves word 7 of its entry unwritten,
-but guard cells are never read. This needs rx_fclk and clk_core to be within a
-few percent of each other, which the ±100 ppm of the specification gives.
+For mutant 24, the write side sees all eight entries in use when it drops a
+cell, and the read side can have popped only a few of them that the write side
+has not yet seen, so several cells are still ahead of the newest one. The read
+side sees the overflow within three clk_core edges and pops at most one cell per
+edge, so the newest cell never reaches a read before the flush begins, and the
+flush discards it. When its entry is taken again, each word is written before
+the read side can reach it. A guard cell of seven words leaves word 7 of its
+entry unwritten, but guard cells are never read. This needs rx_fclk and clk_core
+to stay close in rate, which the ±100 ppm of the specification gives.
 
 For mutant 96, the lane receiver numbers the cells by its own count. It flags
 upstream slot 1023 as the guard cell and marks the cell after it, and after a
@@ -133,14 +135,92 @@ that moves clears the alignment first.
 Formal check
 ------------
 
-scripts/mutant_equivalence.sh checks this reasoning with Yosys and ABC. It makes
-each mutant with the Yosys mutate command in a copy of elastic_buffer, at the
-one cell that matches the place in the sign-off report, and sets the copy beside
-the original in the harness of scripts/mutant_equivalence.sv. Each copy has its
-own lane receiver, the two share the slot timer and the pins, and every output
-of the buffer is compared in every solver step. Each proof must end in a proof
-or a counterexample. A time-out (PROOF_SECONDS, 120 s by default) fails the
-script, and so does a model that cannot be built.
+scripts/mutant_equivalence.sh proves both mutants with Yosys, ABC and
+yosys-smtbmc (Yices), on the harness in scripts/mutant_equivalence.sv. Run it
+with ``make check-mutant-proofs``, which starts four proofs at a time. Every
+proof must end in a proof or a counterexample, as expected. A proof that runs
+past PROOF_SECONDS (300 s in the Makefile) or ends undecided fails the script,
+and so does a model that cannot be built.
+
+Each mutant is made with the Yosys mutate command at the one cell that matches
+the place in the sign-off report. For a comparison, the mutant is made in a copy
+of elastic_buffer that stands beside the original in elastic_buffer_equivalence.
+Each copy has its own lane receiver, the two share the slot timer and the pins,
+and every output is compared in every solver step.
+
+The other proofs hold one lane (elastic_buffer_lane) with the slot grid left
+free, so read points, slot numbers and realignments may come in any cycle. Its
+lemmas are proved in order, and each one assumes only the lemmas before it.
+
+.. list-table:: Lemmas of one lane
+   :header-rows: 1
+   :widths: 10 90
+
+   * - lemma
+     - statement
+   * - 1
+     - A delineated cell ends within 9 words. After the lane reset has been low
+       for 13 rx_fclk edges the write side is in reset with its pointer
+       cleared, and after 4 clk_core edges the read side is too.
+   * - 2
+     - Both pointers match their Gray codes. Outside reset, the synchronized
+       copies lag their pointers by at most one cell (write) and three cells
+       (read), and at most eight cells are in use.
+   * - 3
+     - A dropped cell is the one after the newest entry, every cell before it
+       is already visible to the read side, and no cell is taken after it until
+       the read side has seen the overflow.
+   * - 4
+     - The newest entry at a drop is not read before it is taken again. An
+       entry holding a word that must still be written again after a full lane
+       reset is treated the same way.
+   * - 5
+     - When that entry is taken again, each word is written before the read
+       side reads it, or the cell is a guard cell of seven words that is never
+       read.
+   * - 6
+     - No word that only mutant 24 writes is read before both lanes write it
+       again.
+   * - 7
+     - An aligned lane meets a guard cell at the head only with its upstream
+       slot counter at 1023.
+
+Lemmas 4 to 6 follow one word of the register file whose address is chosen
+freely at the start, so they hold for every word. Lemma 7 numbers every cell as
+the lane receiver counts it, with the numbers of the cells begun and taken
+before it, and ties these numbers to the counter of the read side. Each lemma
+carries further invariants that make it inductive, and all of them are proved.
+
+Mutant 24 then rests on two proofs. In the comparison, the two lanes agree on
+every output and every register-file port except the write enable, which is the
+one that lemma 6 follows. elastic_buffer_register_files then shows that two
+register files written that way give the same read data, as long as no stale
+word is read. Mutant 96 rests on two proofs as before. The comparison assumes
+that the original never meets a read point at which it is aligned, the head is a
+marked data cell, the upstream slot counter is 0 and the slot is not the
+measured one. elastic_buffer_grid proves that from the slot grid, given lemma 7,
+in a model that holds the clk_core logic alone with the head flags and the
+overflow event free in every cycle and resets of any length.
+
+The engines are chosen per proof. A comparison first tries signal
+correspondence, and takes it as a proof when no flip-flop is left. It never
+takes it as a refutation, because a merge may drop a constraint that it relied
+on. Otherwise PDR decides, and its counterexamples are real. The lemmas are
+proved by temporal induction with yosys-smtbmc over 30 solver steps (15 cycles
+of each clock). The script first checks the 30 steps from the initial state,
+with a check that the assumptions leave a path, and then that 30 steps that meet
+every assertion are never followed by one that fails. The grid proof is a
+temporal induction in Yosys of length 3.
+
+In a model with both clocks, every flip-flop becomes a register of the solver
+step (scripts/mutant_flip_flops.v). The harness drives each clock input with a
+flag that is high in the steps that end in that clock's rising edge, and the
+register loads in exactly those steps, which is where clk2fflogic would load it,
+with no copy of D. After ABC's own reductions, the plain comparison for mutant 24
+holds 464 flip-flops this way and held 887 with clk2fflogic. The capture
+flip-flops of the falling beat in lane_rx load in every step without a rising
+edge instead of only at the falling edge. They sample the pins, which are free in
+every step, so the words that reach the buffer are the same.
 
 The harness assumes the following of the lane's surroundings.
 
@@ -153,73 +233,116 @@ The harness assumes the following of the lane's surroundings.
    * - clocks
      - rx_fclk and clk_core toggle in every solver step, but either one may
        pause for a step at most once in 64 steps. This allows far more drift
-       than ±100 ppm.
+       than ±100 ppm. Edges in the same step sample the values before the
+       step, and a pause moves one clock by half a period, so both orders of
+       two nearby edges are covered.
    * - resets
      - core_rst_n and rx_rst_n are low at the start, and each stays low for
-       the specification's minimum of 12 rising edges of both clocks.
+       the specification's minimum of 12 rising edges of both clocks. An edge
+       in the step in which a pin falls is counted, so the lane can see one
+       edge fewer.
    * - test_mode
      - held at 0.
    * - RX pins, interval_start, lane read slot and program bit
      - free in every step.
+   * - slot grid
+     - free in every step in the lane and register-file proofs. The slot timer
+       drives it in the comparisons.
    * - data
      - one bit on each beat, the other bits 0. No data bit steers control, so
-       every other bit behaves exactly like these two.
+       every other bit behaves exactly like these two. The register-file proof
+       likewise carries one free bit in bit 0 of every word.
+   * - register-file clocks
+     - free in every step in the register-file proof.
    * - start
      - every flip-flop and register-file word is 0 in both copies, as in the
        mutants check's own proofs.
 
-Mutant 96 is split into three proofs, because no single one finishes.
+A mutant that the bench catches, under tests/cases/, must be refuted in the
+plain comparison, under the assumption of the first proof of mutant 96 and in
+the comparison of ports for mutant 24. A case may also name a lemma that its
+change to elastic_buffer itself must break. The case mutant_rx_reset_inverted
+breaks lemma 1, because its write side stays out of reset while no cell is
+open. Without its assumption, the register-file proof was refuted in frame 3
+when it was tried by hand.
 
-1. The two lanes give the same outputs as long as the original never meets
-   a read point at which it is aligned, the head is a marked data cell, the
-   upstream slot counter is 0 and the slot is not the measured one. This is
-   proved by signal correspondence under the assumptions above.
-2. The original never meets such a read point, given that an aligned lane
-   skips a guard cell only with its counter at 1023. This model holds the
-   clk_core logic alone, with the head flags and the overflow event free in
-   every cycle and resets of any length. Temporal induction proves it at
-   length 3, with invariants that tie the next read point to the measured
-   slot and the upstream slot counter.
-3. An aligned lane skips a guard cell only with its counter at 1023. Ghost
-   registers number every cell as the lane receiver counts it, and the
-   invariants tie these numbers to the counter.
-
-A mutant that the bench catches, under tests/cases/, must be refuted, both in
-the plain comparison and under the assumption of the first proof of mutant 96.
-
-.. list-table:: Results of scripts/mutant_equivalence.sh on 3da6316 with these scripts, PROOF_SECONDS 120, 269 s in all
+.. list-table:: Results of make check-mutant-proofs on 9001664, four proofs at a time, with a layout flow on the machine (load 8 to 10)
    :header-rows: 1
-   :widths: 35 15 50
+   :widths: 35 15 20 30
 
    * - proof
      - result
      - engine
-   * - mutant 24
-     - undecided
+     - time
+   * - lane lemma 1
+     - proved
+     - induction
+     - 5 s
+   * - lane lemma 2
+     - proved
+     - induction
+     - 9 s
+   * - lane lemma 3
+     - proved
+     - induction
+     - 4 s
+   * - lane lemma 4
+     - proved
+     - induction
+     - 35 s
+   * - lane lemma 5
+     - proved
+     - induction
+     - 39 s
+   * - lane lemma 6
+     - proved
+     - induction
+     - 4 s
+   * - lane lemma 7
+     - proved
+     - induction
+     - 128 s
+   * - mutant 24, comparison of ports
+     - proved
+     - signal correspondence, which leaves no flip-flop
+     - 4 s
+   * - mutant 24, register files
+     - proved
      - PDR
+     - 21 s
    * - mutant 96, part 1
      - proved
      - signal correspondence, which leaves no flip-flop
+     - 25 s
    * - mutant 96, part 2
      - proved
      - temporal induction, length 3
-   * - mutant 96, part 3
-     - undecided
+     - 1 s
+   * - case mutant_rx_reset_inverted, plain, under the assumption of part 1,
+       and in the comparison of ports
+     - refuted
      - PDR
-   * - case mutant_rx_reset_inverted
+     - 32 s, 33 s and 5 s
+   * - the same case in lemma 1
      - refuted
-     - PDR, in frame 3
-   * - the same case under the assumption of part 1
-     - refuted
-     - PDR, in frame 3
+     - induction, base case
+     - 2 s
 
-While the script was written, a PDR run of 1,200 s on an earlier form of the
-mutant 24 model was undecided as well. A form of part 3 with one more invariant,
-at most eight cells in the buffer, gave a counterexample to that invariant in
-the cycles in which one side of the buffer has been reset and the other not
-yet. The script therefore fails, and both mutants remain survivors. Mutant 96 now rests on part
-3 alone, and mutant 24 on the argument above. Part 3 needs further invariants
-for the pointer synchronizers, for the two domains leaving reset at different
-times, and for the timing of the overflow flush. Mutant 24 needs a proof that
-the entry of the newest cell is never read between a drop and its next full
-write.
+The whole target took 2 min 18 s of wall time and 5 min 24 s of CPU time. An
+earlier run on a quieter machine took 1 min 32 s. Each time includes building
+the model. Lemma 7 needs about 30 steps, because it failed its induction step
+over 20 and passed over 24 in 90 s.
+
+To show that the lemmas leave the case that matters open, a bounded search by
+ABC (bmc3) in the lane model with lemmas 1 to 6 assumed reached a word that only
+mutant 24 writes in frame 165, after 758 s. This search is not part of the
+target.
+
+Some points stay open. The data bits are not carried through the proofs, and
+the claim that they behave like the one bit carried is an argument about the
+RTL, not a proof. The model of the clocks has no metastability. A synchronizer
+always takes the value from before an edge in the same step, and the other
+outcome is only covered through the half-period steps of the pauses. Every
+flip-flop starts at 0, including those without reset, so a power-up state with
+other values in them is not covered. The grid proof of mutant 96 leaves the
+write side out and rests on lemma 7 for it.
