@@ -246,14 +246,15 @@ The harness assumes the following of the lane's surroundings.
    * - RX pins, interval_start, lane read slot and program bit
      - free in every step.
    * - slot grid
-     - free in every step in the lane and register-file proofs. The slot timer
-       drives it in the comparisons.
+     - free in every step in the lane proofs, which allows every grid the slot
+       timer can make and more. The slot timer drives it in the comparisons.
    * - data
      - one bit on each beat, the other bits 0. No data bit steers control, so
        every other bit behaves exactly like these two. The register-file proof
        likewise carries one free bit in bit 0 of every word.
    * - register-file clocks
-     - free in every step in the register-file proof.
+     - free in every step in the register-file proof, which covers every order
+       of the write and read clock edges.
    * - start
      - every flip-flop and register-file word is 0 in both copies, as in the
        mutants check's own proofs.
