@@ -177,6 +177,9 @@ check() {
       echo "$name: $mode at port $port of the cell at $place in $target"
     fi
     result=$(prove "$name" "$engine")
+    if [ "$engine" = pdr ] && [ ! -e "$out/$name.pdr.log" ]; then
+      engine="signal correspondence"
+    fi
     if [ "$result" = "$expected" ]; then
       echo "$name: $result as expected, $engine, $(( $(date +%s) - start )) s"
       echo PASS > "$out/$name.result"

@@ -426,8 +426,10 @@ module elastic_buffer_equivalence #(
   // Compare every output in every step
   // With REDUCTION set to 3, the read data of the register files are left out. Their ports are compared
   // instead, and the write enable of the mutant must be the one that the stale words of elastic_buffer_lane
-  // follow. elastic_buffer_register_files proves that the read data then agree.
+  // follow, high wherever the original's is. elastic_buffer_register_files proves that the read data then
+  // agree.
   wire ports_equal = mutant_write_enable == stale_write_enable
+                   && (mutant_write_enable || !original_write_enable)
                    && original_write_entry == mutant_write_entry
                    && original_write_index == mutant_write_index
                    && original_write_data == mutant_write_data
