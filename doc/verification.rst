@@ -267,7 +267,7 @@ breaks lemma 1, because its write side stays out of reset while no cell is
 open. Without its assumption, the register-file proof was refuted in frame 3
 when it was tried by hand.
 
-.. list-table:: Results of make check-mutant-proofs on 9001664, four proofs at a time, with a layout flow on the machine (load 8 to 10)
+.. list-table:: Results of make check-mutant-proofs on 16edbd0, four proofs at a time, with a layout flow on the machine (load 9 to 11)
    :header-rows: 1
    :widths: 35 15 20 30
 
@@ -282,19 +282,19 @@ when it was tried by hand.
    * - lane lemma 2
      - proved
      - induction
-     - 9 s
+     - 7 s
    * - lane lemma 3
      - proved
      - induction
-     - 4 s
+     - 3 s
    * - lane lemma 4
      - proved
      - induction
-     - 35 s
+     - 34 s
    * - lane lemma 5
      - proved
      - induction
-     - 39 s
+     - 42 s
    * - lane lemma 6
      - proved
      - induction
@@ -302,19 +302,19 @@ when it was tried by hand.
    * - lane lemma 7
      - proved
      - induction
-     - 128 s
+     - 127 s
    * - mutant 24, comparison of ports
      - proved
-     - signal correspondence, which leaves no flip-flop
-     - 4 s
+     - PDR, after signal correspondence leaves 157 flip-flops
+     - 6 s
    * - mutant 24, register files
      - proved
      - PDR
-     - 21 s
+     - 22 s
    * - mutant 96, part 1
      - proved
      - signal correspondence, which leaves no flip-flop
-     - 25 s
+     - 32 s
    * - mutant 96, part 2
      - proved
      - temporal induction, length 3
@@ -323,16 +323,17 @@ when it was tried by hand.
        and in the comparison of ports
      - refuted
      - PDR
-     - 32 s, 33 s and 5 s
+     - 37 s, 37 s and 7 s
    * - the same case in lemma 1
      - refuted
      - induction, base case
      - 2 s
 
-The whole target took 2 min 18 s of wall time and 5 min 24 s of CPU time. An
-earlier run on a quieter machine took 1 min 32 s. Each time includes building
-the model. Lemma 7 needs about 30 steps, because it failed its induction step
-over 20 and passed over 24 in 90 s.
+The whole target took 2 min 16 s of wall time and 5 min 13 s of CPU time. An
+earlier form, without the implication in the comparison of ports, took 1 min
+32 s on a quieter machine. Each time includes building the model. Lemma 7 needs
+about 30 steps, because it failed its induction step over 20 and passed over 24
+in 90 s.
 
 To show that the lemmas leave the case that matters open, a bounded search by
 ABC (bmc3) in the lane model with lemmas 1 to 6 assumed reached a word that only
