@@ -441,7 +441,7 @@ ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
 # Sign-off: the command in full, with the project's own checks on the final database beside it
 # Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
 # $(BUILD)/own_checks.log while the command runs.
-OWN_CHECKS := check-eco-routed-cases check-floorplan check-floorplan-cases check-scan check-xcheck \
+OWN_CHECKS := check-eco-routed-cases check-mutant-proofs check-floorplan check-floorplan-cases check-scan check-xcheck \
   check-simulation-cases check-views check-targets check-targets-cases
 
 .PHONY: signoff

@@ -137,7 +137,8 @@ Formal check
 
 scripts/mutant_equivalence.sh proves both mutants with Yosys, ABC and
 yosys-smtbmc (Yices), on the harness in scripts/mutant_equivalence.sv. Run it
-with ``make check-mutant-proofs``, which starts four proofs at a time. Every
+with ``make check-mutant-proofs``, which starts four proofs at a time and is
+one of the own checks of ``make signoff``. Every
 proof must end in a proof or a counterexample, as expected. A proof that runs
 past PROOF_SECONDS (300 s in the Makefile) or ends undecided fails the script,
 and so does a model that cannot be built.
