@@ -3,8 +3,8 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before design work, by
-reading and arithmetic. The reviewers worked concrete cases through it and
-reported only faults that they could show, each with its failing case. The
+reading and arithmetic. The review worked concrete cases through it and
+reported only faults that it could show, each with its failing case. The
 design was then fixed as the Cell switch specification and the Cell switch
 interface describe. A second review of the architecture found six more cases,
 all of which held, and they were fixed in the same way. The covering tests are
@@ -167,8 +167,8 @@ Review runs
 
 The layout runs named above were made on the first routed design (run 7 in the
 run records), again on run 8, the first ``make signoff`` from an empty
-build, and on run 9. Each result is given with its figure, and what misses is listed among
-the open items.
+build, on run 9, and on run 12, the release run. Each result is given with its
+figure, and what misses is listed among the open items.
 
 .. list-table::
    :header-rows: 1
@@ -180,34 +180,31 @@ the open items.
    * - B1
      - per-lane TX timing at SS and FF, sign-off's output checks and
        scripts/measure_lanes.tcl, one corner a session
-     - open: one pin misses sign-off's window by 0.3 ps at SS, every pin
-       meets it at TT and FF (run 9; run 8: -40.1 ps on 269 pins); pin skew
-       -51.0 to +30.3 ps at SS and -29.9 to +16.8 ps at FF, within ±60 ps on
+     - met: every pin meets sign-off's window, by 4.1 ps at SS at least
+       (run 12; run 9: one pin -0.3 ps; run 8: -40.1 ps on 269 pins); pin skew
+       -47.7 to +25.9 ps at SS and -26.2 to +15.1 ps at FF, within ±60 ps on
        every lane
    * - B2
      - clk_core insertion and skew at SS, scripts/measure_clock.tcl
-     - insertion met, skew open: 344.3 ps against 350 ps, skew 84.7 ps
-       against 80 ps, set by the register-file read clocks tapped ahead on
-       purpose (run 9; run 8: 370.6 and 121.0 ps)
+     - skew met, insertion open: 351.6 ps against 350 ps at circuit-table
+       registers, skew 77.0 ps against 80 ps (run 12; run 9: 344.3 and 84.7
+       ps; run 8: 370.6 and 121.0 ps)
    * - B3
      - global-route overflow, the channel mouths included
-     - met: overflow 0 on every layer, 22.8% usage (run 9); detailed route
-       and sign-off's routing and DRC checks with no violation (run 8 had one
-       M3 corner-spacing marker)
+     - met: overflow 0 on every layer, 22.8% usage (runs 9 and 12); detailed
+       route and sign-off's routing and DRC checks with no violation (run 8
+       had one M3 corner-spacing marker)
    * - B4
      - power and static IR drop with the bump feed points
-     - open: 118.6 mW at SS; drop 6.1% on VDD and 7.8% on VSS against 3%
-       (run 8). On copies of run 7's database a denser M8 and M9 mesh gave
-       4.0% and 4.2%, and 1.9% and 2.1% with each bump spread over an assumed
-       16 µm pad
+     - met: 119.0 mW at SS; drop 1.58% on VDD and 1.99% on VSS against 3%,
+       with each bump fed over an assumed 16 µm pad (run 12; run 8: 6.1% and
+       7.8% with the first grid)
    * - B5
      - SRAM input hold at FF and the hold-buffer count
-     - met at the SRAM inputs in run 7 (3 scan inputs missed by 1.8 ps, 3,106
-       hold buffers). Open in run 8: 3,052 hold buffers (2,744 after the clock
-       tree, 308 after global route), and 48 endpoints miss at FF, among them 19
-       scan inputs of TX launch flip-flops by up to 14.2 ps and 24 write inputs of
-       lane 5's register file by up to 7.2 ps, after their clock leaves were
-       sized up
+     - met: hold +1.7 ps at FF at least in both modes, with 2,562 hold
+       buffers after the clock tree, 166 after global route and one
+       flip-flop swapped to RVT on the routed database (run 12). Run 8 had 48
+       endpoints missing at FF, by up to 14.2 ps
 
 The review also recomputed and found sound the SRAM sizes and paging, the
 buffer bandwidth by alternation, the DDR word format, CRC and mark in one

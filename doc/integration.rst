@@ -10,9 +10,10 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-Every figure below comes from run 9 (commit 7ed0779 from global route on,
-ad23ae6 before it) unless another run is named. The block is not signed off. What is still open is listed at the end,
-with its figure.
+Every figure below comes from run 12, one ``make signoff`` of commit c77b41d
+from an empty build, unless another run is named. This is release 1.0. The
+block is not signed off, because one of the specification's targets is missed.
+What is still open is listed at the end, with its figure.
 
 
 Outline and pins
@@ -46,9 +47,9 @@ Every signal pin is 0.024 µm wide, reaches 0.192 µm into the block and ends at
 the die edge. The block routes its signals on M1 to M7 over the whole outline,
 and the abstract obstructs those seven layers from edge to edge, so you must
 not route over the block below M8. VDD and VSS are pins on M8 (horizontal) and M9 (vertical).
-Each net has a 1.6 µm strap every 21.6 µm on each layer, with VDD 3.6 µm
-beside VSS. Your own M8 and M9 grid may run over the block where it lines up
-with these straps.
+Each net has a 2.0 µm strap every 10.8 µm on each layer, with 3.4 µm between
+a VDD strap and the VSS strap beside it. Your own M8 and M9 grid may run over
+the block where it lines up with these straps.
 
 
 Clocks
@@ -104,25 +105,26 @@ SS, also run at FF for this table).
      - FF earliest (ps)
      - FF latest (ps)
    * - rising-edge registers
-     - 283.6
-     - 344.3
-     - 201.2
-     - 245.6
+     - 288.2
+     - 351.6
+     - 205.0
+     - 251.9
    * - falling-edge registers (TX launch)
-     - 308.2
      - 313.8
-     - 211.6
-     - 216.1
+     - 320.3
+     - 216.7
+     - 221.6
    * - SRAM and register-file clocks
-     - 259.6
-     - 290.2
-     - 183.3
-     - 205.9
+     - 274.7
+     - 295.7
+     - 189.7
+     - 210.5
 
-The specification's limit on insertion is 350 ps at SS, which the latest sink
-meets by 5.7 ps. The skew of 84.7 ps at SS is over its 80 ps limit, because
-the register files' read clocks are tapped ahead on purpose; at FF it is 62.3
-ps. The timing models' arcs count from the clk_core pin and so include this
+The specification's limit on insertion is 350 ps at SS, which the latest sinks,
+circuit-table registers, miss by 1.6 ps. The skew of 77.0 ps at SS is within
+its 80 ps limit, and 62.2 ps at FF. The earliest sinks are the clocks of
+two schedule SRAMs, which the routed ECO slowed by 4.5 ps (measured on the same
+routed design in run 10; Routed ECO in the specification). The timing models' arcs count from the clk_core pin and so include this
 insertion. Balance your tree against the block's port timing in the models
 rather than against one figure of the table.
 
@@ -183,7 +185,9 @@ over the pin. A lane's 70 launch flip-flops hang on four leaves under one lane
 root, so the skew between a data pin and its tx_fclk<i> is set inside the
 block and shared clock path earns its credit down to the lane root. The
 forwarded clock's own pin has one more buffer, which puts its edge near the
-middle of the data edges. The RX pins are center-aligned DDR. The capture
+middle of the data edges. After routing, the output stages were tuned by
+threshold-voltage swaps within the same cells (118 swaps in all), which moved
+the pins' edges by a few picoseconds without changing a wire. The RX pins are center-aligned DDR. The capture
 flip-flops of a lane are two buffers from its rx_fclk<i> pin, and each data
 bit reaches its flip-flop through its port buffer and two delay buffers. Keep the 35 wires of each lane matched in length and load between the
 block's pins and the PHY, because the budgets above end at the pins.
@@ -205,11 +209,12 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-In run 9 every lane meets both targets at SS and FF. The RX skew is +3.0 to
-+31.1 ps at SS and -10.0 to +6.2 ps at FF, and the TX skew -51.0 to +30.3 ps
-at SS and -29.9 to +16.8 ps at FF. Sign-off's own window for the TX pins,
-±60 ps less its uncertainties, is tighter on the lag side: one pin,
-tx_data0[1], misses it by 0.3 ps at SS, and every pin meets it at TT and FF.
+In run 12 every lane meets both targets at SS and FF. The RX skew is +1.2 to
++28.1 ps at SS and -12.3 to +4.6 ps at FF, and the TX skew -47.7 to +25.9 ps
+at SS and -26.2 to +15.1 ps at FF. RX setup slack is 78.0 to 84.6 ps and hold
+slack 127.1 to 139.0 ps at SS. Sign-off's own window for the TX pins, ±60 ps
+less its uncertainties, is tighter on the lag side. Every pin meets it, with
+4.1 ps to spare on the lag side (tx_data3[30]) and 4.3 ps on the lead side at SS.
 
 
 Resets
@@ -299,7 +304,7 @@ flip-flops of one clock and edge.
      - rx_fclk<i>, rising
      - 236
 
-That is 12,864 flip-flops (run 9), and the longest chain shifts in 7.39 µs at 100 MHz.
+That is 12,864 flip-flops (run 12), and the longest chain shifts in 7.39 µs at 100 MHz.
 Every scan flip-flop of the kit passes its value inverted, so a bit leaves
 scan_out[k] inverted once for every flip-flop of chain k. The shift through
 every chain is simulated on the final database by scripts/scan_shift.tcl.
@@ -309,6 +314,7 @@ Power
 =====
 
 On the sustained workload of the testbench, the block draws 119.0 mW at SS
+(run 12)
 (the power check of signoff). That figure takes the specification's assumed macro power
 (3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
 on top of the macro views' own clock-pin energy, and rests on typical-only
@@ -326,11 +332,10 @@ The analysis feeds each bump at points every 2 µm along those straps.
 
 The specification's 3% is the block's own share, from the pads to the cell
 rails, and drop above the pads is yours. If your bumps do not land as assumed,
-the drop must be computed again. The IR check could not run on run 9, because
-1,080 cells had no supply connection in its database (see the open items). On
-a copy of run 8's database with the same grid, the drop at SS was 1.79% on VDD
-and 1.90% on VSS with the pad feed above, and 2.92% and 2.35% with one point a
-bump, which still keeps the block within 3%, with little margin.
+the drop must be computed again. In run 12 the static drop at SS was 1.58% on
+VDD and 1.99% on VSS with the pad feed above (signoff ir). With one point a
+bump, the same grid gave 2.92% and 2.35% on a copy of run 8's database, which
+still keeps the block within 3%, with little margin.
 
 Hand-off views
 ==============
@@ -418,7 +423,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 9, each with its figure.
+These items are open in run 12, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -426,18 +431,13 @@ These items are open in run 9, each with its figure.
 
    * - item
      - figure
-   * - TX pins against the forwarded clock
-     - tx_data0[1] misses sign-off's window by 0.3 ps at SS; every other pin,
-       and every pin at TT and FF, meets it (run 8: 269 pins, -40.1 ps)
-   * - clock slew
-     - 11 of 12,900 clock pins over 60 ps at TT, worst 73.1 ps on an RX leaf
-       of lane 4
-   * - clk_core skew
-     - 84.7 ps against 80 ps at SS; insertion 344.3 ps meets 350 ps
-   * - supply connections and IR drop
-     - 1,080 delay buffers of the clock-tree step have no supply connection
-       in the database (they sit on the rails, and LVS passes), so the grid
-       check fails and the IR check did not run; fixed in the flow after run
-       9 (87f5b58). IR drop with this grid: 1.79% and 1.90% on a copy of run 8
+   * - clk_core insertion
+     - 351.6 ps at SS against the specification's 350 ps, at circuit-table
+       registers; skew 77.0 ps meets 80 ps. Your tree must allow for the
+       insertion as the timing models give it.
    * - placed cells
-     - 75,334 cells against about 50,000 planned
+     - 74,766 standard cells against about 50,000 planned, in the planned
+       outline at 55.5% utilization
+   * - macro views
+     - the SRAM and register-file views are typical-only, so every figure at
+       SS and FF that passes through a macro, and the power, is an estimate

@@ -1450,6 +1450,14 @@ clock-tree stage and leaves the register trees as they were. From the run 9
 figures this gives a skew of about 71 ps, with the earliest sink then a
 schedule SRAM's clock.
 
+In run 12, the release run, the earliest sinks were indeed two schedule SRAM
+clocks. The routed ECO slowed their taps to 274.7 ps (from 270.2 ps on the
+same routed design in run 10), which gives a skew of 77.0 ps. The latest sinks, circuit-table registers,
+came at 351.6 ps, 7 ps later than in run 9, so the insertion target is missed
+by 1.6 ps. Every clock buffer on their path is SLVT already. The register
+trees of the table above are what remains to meet both targets together, and
+they need a new clock-tree and route run.
+
 The SRAM hold check at FF has about 47 ps of clock to output, the SRAM clock
 10 to 50 ps ahead of the register leaves, and 55 ps of hold with the
 typical-view derate. Where the SRAM clock comes less than 8 ps ahead, the
