@@ -384,7 +384,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. On run 9 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 12 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -400,7 +400,7 @@ The check compares each view with the database and fails on any difference:
        pins; the VDD and VSS shapes against the M8 and M9 straps; an
        obstruction over the outline on every layer below M8
    * - netlist
-     - ports bit by bit with their directions; instances by master, 194,828
+     - ports bit by bit with their directions; instances by master, 195,404
        in all
    * - timing models
      - ports bit by bit against the netlist; an arc from an input to every
@@ -438,6 +438,10 @@ These items are open in run 12, each with its figure.
    * - placed cells
      - 74,766 standard cells against about 50,000 planned, in the planned
        outline at 55.5% utilization
+   * - bench run time
+     - the testbench's nine runs took 46.9 s together in sign-off on a loaded
+       machine, against a budget of 40 s. This concerns the project's own
+       verification time, not the block.
    * - macro views
      - the SRAM and register-file views are typical-only, so every figure at
        SS and FF that passes through a macro, and the power, is an estimate

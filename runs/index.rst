@@ -102,6 +102,24 @@ read.
      - 0
      - 0, LVS clean
      - 75,334 cells, 11,389 um2, 55.6% utilization
+   * - 10, register-file taps and the routed ECO, preview
+     - 4260a25 from the clock tree (run 9's placement), routed ECO at dedba46
+     - GDS, sign-off in part, check-targets
+     - -0.9 (TX pin, SS) before the routed ECO, +4.1 after it
+     - -0.9 before the routed ECO, 0 after it
+     - -0.03 at FF (1 scan input) before the routed ECO, +1.7 after it
+     - 0
+     - 0 (router)
+     - 74,766 cells, 55.5% utilization
+   * - 12, make signoff from an empty build, release 1.0
+     - c77b41d, every stage
+     - GDS, views, sign-off in full, own checks
+     - +4.1 (TX pin, SS), SIGNOFF PASS
+     - 0
+     - +1.7 at FF; shift mode +1.7
+     - 0
+     - 0, LVS clean
+     - 74,766 cells, 11,351 um2, 55.5% utilization
 
 The records below give the cause and the fix of each.
 
@@ -114,3 +132,5 @@ The records below give the cause and the fix of each.
    run7_routed
    run8_signoff
    run9_signoff
+   run10_routed_preview
+   run12_signoff

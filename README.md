@@ -22,8 +22,9 @@ one target of the specification that `signoff` does not measure is missed: clk_c
 351.6 ps at SS against 350 ps (`make check-targets`). Every other own check passes: floorplan, scan shift, four-state, views, the lane targets, latency, SLVT share, utilization, the routed ECO's bad cases and every check on its bad inputs, and the mutant proofs, which were run by hand at 2a46130. The
 insertion and the skew target pull against each other in this clock tree, and three runs have missed
 one or the other (run 8 both, run 9 the skew, run 12 the insertion). The row `clock_and_skew` in
-`signoff/pending` gives the figures and what limits them, and `placed_cells` records the cell count,
-which is over the plan.
+`signoff/pending` gives the figures and what limits them, `placed_cells` records the cell count,
+which is over the plan, and `bench_time` the bench's 46.9 s in sign-off on a loaded machine, over
+its 40 s budget.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -59,7 +60,8 @@ Release 1.0 is the commit tagged v1.0. It holds the flow of c77b41d (no input of
 stage or of the views changed after that commit) with the documents, the
 per-lane margin table and the open items filled in from run 12, and the completed mutant proofs.
 Its figures are those of run 12 above. It leaves open the clk_core insertion (351.6 ps against
-350 ps at SS) and the cell count (74,766 against about 50,000 planned), so it is **not signed off**.
+350 ps at SS), the cell count (74,766 against about 50,000 planned) and the bench's time in sign-off
+(46.9 s against 40 s), so it is **not signed off**.
 `signoff run signoff/cell_switch.toml --release` was not run, because an own check fails; the
 release bars allow nothing open.
 
