@@ -647,9 +647,10 @@ no register, the fishbone among them, on M6 and M7.
    * - register leaves
      - rib net, then two or three levels of the tree builder
    * - TX lane
-     - rib net, then a BUFx12f lane root at the middle of the lane's launch
-       flip-flops, which the tree builder hangs two levels below the rib, and
-       four BUFx12f leaves of 17 or 18 flip-flops each
+     - half-spine net, a BUFx24 TX feed beside the rib driver, a BUFx16f TX
+       branch buffer at the middle of the two lanes' roots, then a BUFx12f
+       lane root at the middle of the lane's launch flip-flops and four
+       BUFx12f leaves of 17 or 18 flip-flops each
    * - schedule and local SRAMs
      - rib net, one BUFx12f tap, then the SRAM's clock gate, moved next to the
        SRAM clock pin and sized up from ICGx2 to ICGx5
@@ -1449,6 +1450,53 @@ clocks therefore take a fourth tap, which moved them 13.5 ps later at the
 clock-tree stage and leaves the register trees as they were. From the run 9
 figures this gives a skew of about 71 ps, with the earliest sink then a
 schedule SRAM's clock.
+
+The rib nets carry registers only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to run 12 the two TX lane roots of each rib hung on the rib net itself.
+The tree builder counts a buffer input as a sink with its own insertion delay,
+so on every rib it built a separate tree for the two roots and put all of the
+rib's registers behind one more buffer (``clkbuf_regs``, fanout 1, beside the
+rib driver). Traced on the routed design of run 12 at SS, the latest sink's
+path is: pin and trunk 64.7 ps, spine and half-spine 162.5 ps, rib driver
+196.1 ps, that extra buffer 219.5 ps, then four levels of the tree builder
+(241.0, 268.8, 303.5 and 348.7 ps) and 351.6 ps at the clock pin. The extra
+buffer costs every register leaf 20.5 ps and does nothing for them.
+
+The TX roots therefore move to a branch of their own (flow/clock_tree.tcl): a
+BUFx24 TX feed beside each rib driver on the half-spine net, and a BUFx16f
+branch buffer at the middle of the two roots, where the tree builder had put
+its own root buffer for them. The rib nets then carry registers only, and the
+tree builder builds one tree from each rib driver. On the placement of run 12,
+with the clock-tree stage rerun and the clock wires estimated on M5 (which
+reads about 39 ps above the routed figures of run 12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock-tree stage on run 12's placement
+     - latest sink (ps)
+     - earliest sink (ps)
+     - skew (ps)
+   * - TX roots on the rib nets (run 12)
+     - 390.6
+     - 307.1 (schedule SRAM 7)
+     - 83.5
+   * - TX roots on their own branch
+     - 372.2
+     - 306.3 (schedule SRAM 7)
+     - 65.9
+
+The registers come 18.4 ps earlier, and the TX launch flip-flops about 20 ps
+earlier, since the branch buffers drive lighter nets than the rib drivers.
+The memory taps are unchanged, so they are now less far ahead of the register
+leaves: the repair after the tree added 2,673 hold buffers against 2,562 in
+run 12, and its worst setup slack before repair went from -64.9 to -48.4 ps.
+Every TX and RX lane target passes at the clock-tree stage at SS and FF. With
+the routed figures about 39 ps below these, the latest sink is expected near
+333 ps and the skew near 66 ps, which run 13 is to confirm.
 
 In run 12, the release run, the earliest sinks were indeed two schedule SRAM
 clocks. The routed ECO slowed their taps to 274.7 ps (from 270.2 ps on the

@@ -315,6 +315,11 @@ puts "TX output stages fixed: [llength $tx_fixed] cells"
 # two levels below its rib, so the launch flip-flops are one stage deeper than the register leaves, which is the
 # falling beat's share of the insertion target.
 set tx_leaves 4
+set tx_roots [dict create]
+set tx_branch_nets {}
+foreach rib {0 1 2 3} {
+  lappend tx_branch_nets [add_clock_net clk_core_tx_branch_$rib]
+}
 foreach lane $lanes {
   set lane_sinks [dict get $tx_sinks $lane]
   if { [llength $lane_sinks] != 70 } {
@@ -335,8 +340,9 @@ foreach lane $lanes {
   set root_y [expr { [tcl::mathfunc::max {*}[lmap point $leaf_points { lindex $point 1 }]] + 3.0 }]
 
   set root_net [add_clock_net clk_core_tx_root_$lane]
-  add_clock_buffer clk_core_tx_root_buffer_$lane $tx_root_master $root_x $root_y \
-    [lindex $rib_nets [expr { $lane / 2 }]] $root_net
+  set root_buffer [add_clock_buffer clk_core_tx_root_buffer_$lane $tx_root_master $root_x $root_y \
+    [lindex $tx_branch_nets [expr { $lane / 2 }]] $root_net]
+  dict lappend tx_roots [expr { $lane / 2 }] [list $root_buffer $root_x $root_y]
   foreach group $groups point $leaf_points leaf {0 1 2 3} {
     set tx_net [add_clock_net clk_core_tx_${lane}_$leaf]
     add_clock_buffer clk_core_tx_buffer_${lane}_$leaf $leaf_master [lindex $point 0] [expr { [lindex $point 1] + 1.0 }] \
@@ -345,6 +351,24 @@ foreach lane $lanes {
       $iterm connect $tx_net
     }
   }
+}
+
+# Drive each pair of TX roots from a branch of its own
+# A rib net that also carries the TX roots has loads that are not registers, and the tree builder then puts all the
+# rib's registers behind one more buffer (clkbuf_regs), which cost every register leaf about 20 ps at SS in run 12.
+# The branch keeps the TX roots' path as the tree builder made it in run 12: a BUFx24 beside the rib driver on the
+# half-spine net and a BUFx16f at the middle of the pair of roots, so the rib nets carry registers only.
+set tx_branch_master BUFx16f_ASAP7_75t_SL
+foreach rib {0 1 2 3} {
+  set half_net [[[$block findInst clk_core_spine_buffer_[expr { $rib / 2 }]] findITerm Y] getNet]
+  set rib_x [expr { $core_x0 + (2 * $rib + 1.0) * $slot_width }]
+  set feed_net [add_clock_net clk_core_tx_feed_$rib]
+  add_clock_buffer clk_core_tx_feed_buffer_$rib $spine_master $rib_x [expr { $spine_y - 2.16 }] $half_net $feed_net
+  set roots [dict get $tx_roots $rib]
+  set branch_x [expr { ([lindex $roots 0 1] + [lindex $roots end 1]) / 2.0 }]
+  set branch_y [lindex $roots 0 2]
+  add_clock_buffer clk_core_tx_branch_buffer_$rib $tx_branch_master $branch_x $branch_y $feed_net \
+    [lindex $tx_branch_nets $rib]
 }
 
 # Move each SRAM's clock gate next to the SRAM's clock pin
