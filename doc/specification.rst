@@ -1455,9 +1455,9 @@ The rib nets carry registers only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Up to run 12 the two TX lane roots of each rib hung on the rib net itself.
-The tree builder counts a buffer input as a sink with its own insertion delay,
-so on every rib it built a separate tree for the two roots and put all of the
-rib's registers behind one more buffer (``clkbuf_regs``, fanout 1, beside the
+The tree builder puts every load that is not a register clock pin, here the
+two roots' inputs, with the macros, so on every rib it built a separate tree
+for the two roots and put all of the rib's registers behind one more buffer (``clkbuf_regs``, fanout 1, beside the
 rib driver). Traced on the routed design of run 12 at SS, the latest sink's
 path is: pin and trunk 64.7 ps, spine and half-spine 162.5 ps, rib driver
 196.1 ps, that extra buffer 219.5 ps, then four levels of the tree builder
@@ -1468,7 +1468,7 @@ The TX roots therefore move to a branch of their own (flow/clock_tree.tcl): a
 BUFx24 TX feed beside each rib driver on the half-spine net, and a BUFx16f
 branch buffer at the middle of the two roots, where the tree builder had put
 its own root buffer for them. The rib nets then carry registers only, and the
-tree builder builds one tree from each rib driver. On the placement of run 12,
+tree builder builds one tree from each rib driver. In run 13, on the placement of run 12,
 with the clock-tree stage rerun and the clock wires estimated on M5 (which
 reads about 39 ps above the routed figures of run 12):
 
@@ -1484,7 +1484,7 @@ reads about 39 ps above the routed figures of run 12):
      - 390.6
      - 307.1 (schedule SRAM 7)
      - 83.5
-   * - TX roots on their own branch
+   * - TX roots on their own branch (run 13)
      - 372.2
      - 306.3 (schedule SRAM 7)
      - 65.9
@@ -1496,7 +1496,7 @@ leaves: the repair after the tree added 2,673 hold buffers against 2,562 in
 run 12, and its worst setup slack before repair went from -64.9 to -48.4 ps.
 Every TX and RX lane target passes at the clock-tree stage at SS and FF. With
 the routed figures about 39 ps below these, the latest sink is expected near
-333 ps and the skew near 66 ps, which run 13 is to confirm.
+333 ps and the skew near 66 ps, which run 14 is to confirm.
 
 In run 12, the release run, the earliest sinks were indeed two schedule SRAM
 clocks. The routed ECO slowed their taps to 274.7 ps (from 270.2 ps on the

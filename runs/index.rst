@@ -121,6 +121,16 @@ read.
      - 0, LVS clean
      - 74,766 cells, 11,351 um2, 55.5% utilization
 
+   * - 13, TX roots off the rib nets, clock-tree trial
+     - 9756fe9 clock tree, on run 12's placement
+     - clock tree with its repair, per-lane report
+     - +3.2 after the clock-tree repair (flow's view)
+     - 0 after repair
+     - 2,673 hold buffers; every lane check passes at SS and FF
+     - not routed
+     - not routed
+     - latest clk_core sink 372.2 ps, skew 65.9 ps (M5 estimate; run 12: 390.6, 83.5)
+
 The records below give the cause and the fix of each.
 
 .. toctree::
@@ -134,3 +144,4 @@ The records below give the cause and the fix of each.
    run9_signoff
    run10_routed_preview
    run12_signoff
+   run13_clock_tree_trial
