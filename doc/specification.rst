@@ -800,6 +800,20 @@ so a plain detailed route after such a change lays a second route over every
 net. The cause is known, but an incremental reroute of a few nets did not fit
 in 10 GB on this design, and it is left out of the flow.
 
+A second trial on run 12's routed database (5_route.odb), in a new session,
+inserted one BUFx2 on the first plain net of two to four loads (cell_sent[6]),
+removed the fillers, and ran
+``global_route -start_incremental``, ``detailed_placement`` (0.4 µm of
+displacement in all), ``global_route -end_incremental`` and then
+``detailed_route``. Pin access covered only 5,922 pins, but track assignment
+took every net (354,412 vertical and 256,342 horizontal wires), and the
+router began its 0th iteration over the whole design; the trial was stopped
+there, at 12 GB and rising (scripts/trial_eco_incremental.tcl, with three
+threads). OpenROAD's own change log describes incremental detailed routing for
+nets that a repair creates after a detailed route in the same session; that
+was not tried here. An ECO that adds cells would then have to run inside the
+detailed-route step, with its own extraction, which is not in the flow either.
+
 
 Power
 =====
