@@ -805,8 +805,8 @@ inserted one BUFx2 on the first plain net of two to four loads (cell_sent[6]),
 removed the fillers, and ran
 ``global_route -start_incremental``, ``detailed_placement`` (0.4 µm of
 displacement in all), ``global_route -end_incremental`` and then
-``detailed_route``. Pin access covered only 5,922 pins, but track assignment
-took every net (354,412 vertical and 256,342 horizontal wires), and the
+``detailed_route``. Pin access and track assignment then took every net, as
+in the full route of run 12 (354,412 vertical wires against 354,409), and the
 router began its 0th iteration over the whole design; the trial was stopped
 there, at 12 GB and rising (scripts/trial_eco_incremental.tcl, with three
 threads). OpenROAD's own change log describes incremental detailed routing for
