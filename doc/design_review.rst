@@ -167,7 +167,7 @@ Review runs
 
 The layout runs named above were made on the first routed design (run 7 in the
 run records), again on run 8, the first ``make signoff`` from an empty
-build, on run 9, and on run 12, the release run. Each result is given with its
+build, on run 9, on run 12, the first release run, and on run 14, the second. Each result is given with its
 figure, and what misses is listed among the open items.
 
 .. list-table::
@@ -180,31 +180,31 @@ figure, and what misses is listed among the open items.
    * - B1
      - per-lane TX timing at SS and FF, sign-off's output checks and
        scripts/measure_lanes.tcl, one corner a session
-     - met: every pin meets sign-off's window, by 4.1 ps at SS at least
-       (run 12; run 9: one pin -0.3 ps; run 8: -40.1 ps on 269 pins); pin skew
-       -47.7 to +25.9 ps at SS and -26.2 to +15.1 ps at FF, within ±60 ps on
-       every lane
+     - met: every pin meets sign-off's window, by 3.7 ps at SS at least
+       (run 14; run 12: 4.1 ps; run 9: one pin -0.3 ps; run 8: -40.1 ps on 269
+       pins); pin skew -48.3 to +26.3 ps at SS and -26.4 to +15.3 ps at FF,
+       within ±60 ps on every lane
    * - B2
      - clk_core insertion and skew at SS, scripts/measure_clock.tcl
-     - skew met, insertion open: 351.6 ps against 350 ps at circuit-table
-       registers, skew 77.0 ps against 80 ps (run 12; run 9: 344.3 and 84.7
-       ps; run 8: 370.6 and 121.0 ps)
+     - met: 328.5 ps against 350 ps at circuit-table registers, skew 64.7 ps
+       against 80 ps (run 14, with the TX roots off the rib nets; run 12:
+       351.6 and 77.0 ps; run 9: 344.3 and 84.7 ps; run 8: 370.6 and 121.0 ps)
    * - B3
      - global-route overflow, the channel mouths included
-     - met: overflow 0 on every layer, 22.8% usage (runs 9 and 12); detailed
+     - met: overflow 0 on every layer, 22.7% usage (run 14; 22.8% in runs 9 and 12); detailed
        route and sign-off's routing and DRC checks with no violation (run 8
        had one M3 corner-spacing marker)
    * - B4
      - power and static IR drop with the bump feed points
      - met: 119.0 mW at SS; drop 1.58% on VDD and 1.99% on VSS against 3%,
-       with each bump fed over an assumed 16 µm pad (run 12; run 8: 6.1% and
+       with each bump fed over an assumed 16 µm pad (runs 12 and 14; run 8: 6.1% and
        7.8% with the first grid)
    * - B5
      - SRAM input hold at FF and the hold-buffer count
-     - met: hold +1.7 ps at FF at least in both modes, with 2,562 hold
-       buffers after the clock tree, 166 after global route and one
-       flip-flop swapped to RVT on the routed database (run 12). Run 8 had 48
-       endpoints missing at FF, by up to 14.2 ps
+     - met: hold +4.0 ps at FF at least in both modes, with 2,673 hold
+       buffers after the clock tree and 145 after global route (run 14; run
+       12: +1.7 ps with 2,562 and 166 and one flip-flop swapped to RVT on the
+       routed database). Run 8 had 48 endpoints missing at FF, by up to 14.2 ps
 
 The review also recomputed and found sound the SRAM sizes and paging, the
 buffer bandwidth by alternation, the DDR word format, CRC and mark in one

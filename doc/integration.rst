@@ -10,9 +10,8 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-Every figure below comes from run 12, one ``make signoff`` of commit c77b41d
-from an empty build, unless another run is named. This is release 1.0. The
-block is not signed off, because one of the specification's targets is missed.
+Every figure below comes from run 14, one ``make signoff`` of commit 9756fe9
+from an empty build, unless another run is named. This is release 1.1.
 What is still open is listed at the end, with its figure.
 
 
@@ -105,26 +104,25 @@ SS, also run at FF for this table).
      - FF earliest (ps)
      - FF latest (ps)
    * - rising-edge registers
-     - 288.2
-     - 351.6
-     - 205.0
-     - 251.9
+     - 263.9
+     - 328.5
+     - 187.4
+     - 235.9
    * - falling-edge registers (TX launch)
-     - 313.8
-     - 320.3
-     - 216.7
-     - 221.6
+     - 286.3
+     - 292.1
+     - 197.4
+     - 203.2
    * - SRAM and register-file clocks
-     - 274.7
-     - 295.7
-     - 189.7
-     - 210.5
+     - 263.8
+     - 290.5
+     - 183.4
+     - 206.3
 
 The specification's limit on insertion is 350 ps at SS, which the latest sinks,
-circuit-table registers, miss by 1.6 ps. The skew of 77.0 ps at SS is within
-its 80 ps limit, and 62.2 ps at FF. The earliest sinks are the clocks of
-two schedule SRAMs, which the routed ECO slowed by 4.5 ps (measured on the same
-routed design in run 10; Routed ECO in the specification). The timing models' arcs count from the clk_core pin and so include this
+circuit-table registers, meet at 328.5 ps. The skew of 64.7 ps at SS is within
+its 80 ps limit, and 52.5 ps at FF. The earliest sinks are the clocks of
+two schedule SRAMs. The timing models' arcs count from the clk_core pin and so include this
 insertion. Balance your tree against the block's port timing in the models
 rather than against one figure of the table.
 
@@ -186,7 +184,7 @@ root, so the skew between a data pin and its tx_fclk<i> is set inside the
 block and shared clock path earns its credit down to the lane root. The
 forwarded clock's own pin has one more buffer, which puts its edge near the
 middle of the data edges. After routing, the output stages were tuned by
-threshold-voltage swaps within the same cells (118 swaps in all), which moved
+threshold-voltage swaps within the same cells (159 swaps in all), which moved
 the pins' edges by a few picoseconds without changing a wire. The RX pins are center-aligned DDR. The capture
 flip-flops of a lane are two buffers from its rx_fclk<i> pin, and each data
 bit reaches its flip-flop through its port buffer and two delay buffers. Keep the 35 wires of each lane matched in length and load between the
@@ -209,12 +207,13 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-In run 12 every lane meets both targets at SS and FF. The RX skew is +1.2 to
-+28.1 ps at SS and -12.3 to +4.6 ps at FF, and the TX skew -47.7 to +25.9 ps
-at SS and -26.2 to +15.1 ps at FF. RX setup slack is 78.0 to 84.6 ps and hold
-slack 127.1 to 139.0 ps at SS. Sign-off's own window for the TX pins, ±60 ps
+In run 14 every lane meets both targets at SS and FF. The RX skew is +2.4 to
++28.4 ps at SS and -10.5 to +6.1 ps at FF, and the TX skew -48.3 to +26.3 ps
+at SS and -26.4 to +15.3 ps at FF. RX setup slack is 76.2 to 84.4 ps and hold
+slack 130.0 to 139.5 ps at SS. Sign-off's own window for the TX pins, ±60 ps
 less its uncertainties, is tighter on the lag side. Every pin meets it, with
-4.1 ps to spare on the lag side (tx_data3[30]) and 4.3 ps on the lead side at SS.
+3.7 ps to spare on the lag side (tx_data0[29]) and 3.7 ps on the lead side
+(tx_data0[19]) at SS.
 
 
 Resets
@@ -304,7 +303,7 @@ flip-flops of one clock and edge.
      - rx_fclk<i>, rising
      - 236
 
-That is 12,864 flip-flops (run 12), and the longest chain shifts in 7.39 µs at 100 MHz.
+That is 12,864 flip-flops (run 14), and the longest chain shifts in 7.39 µs at 100 MHz.
 Every scan flip-flop of the kit passes its value inverted, so a bit leaves
 scan_out[k] inverted once for every flip-flop of chain k. The shift through
 every chain is simulated on the final database by scripts/scan_shift.tcl.
@@ -314,7 +313,7 @@ Power
 =====
 
 On the sustained workload of the testbench, the block draws 119.0 mW at SS
-(run 12)
+(run 14)
 (the power check of signoff). That figure takes the specification's assumed macro power
 (3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
 on top of the macro views' own clock-pin energy, and rests on typical-only
@@ -332,7 +331,7 @@ The analysis feeds each bump at points every 2 µm along those straps.
 
 The specification's 3% is the block's own share, from the pads to the cell
 rails, and drop above the pads is yours. If your bumps do not land as assumed,
-the drop must be computed again. In run 12 the static drop at SS was 1.58% on
+the drop must be computed again. In run 14 the static drop at SS was 1.58% on
 VDD and 1.99% on VSS with the pad feed above (signoff ir). With one point a
 bump, the same grid gave 2.92% and 2.35% on a copy of run 8's database, which
 still keeps the block within 3%, with little margin.
@@ -384,7 +383,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. On run 12 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 14 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -400,7 +399,7 @@ The check compares each view with the database and fails on any difference:
        pins; the VDD and VSS shapes against the M8 and M9 straps; an
        obstruction over the outline on every layer below M8
    * - netlist
-     - ports bit by bit with their directions; instances by master, 195,404
+     - ports bit by bit with their directions; instances by master, 195,520
        in all
    * - timing models
      - ports bit by bit against the netlist; an arc from an input to every
@@ -423,7 +422,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 12, each with its figure.
+These items are open in run 14, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -431,15 +430,11 @@ These items are open in run 12, each with its figure.
 
    * - item
      - figure
-   * - clk_core insertion
-     - 351.6 ps at SS against the specification's 350 ps, at circuit-table
-       registers; skew 77.0 ps meets 80 ps. Your tree must allow for the
-       insertion as the timing models give it.
    * - placed cells
-     - 74,766 standard cells against about 50,000 planned, in the planned
+     - 74,833 standard cells against about 50,000 planned, in the planned
        outline at 55.5% utilization
    * - bench run time
-     - the testbench's nine runs took 46.9 s together in sign-off on a loaded
+     - the testbench's nine runs took 42.6 s together in sign-off on a loaded
        machine, against a budget of 40 s. This concerns the project's own
        verification time, not the block.
    * - macro views

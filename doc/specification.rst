@@ -1512,13 +1512,22 @@ Every TX and RX lane target passes at the clock-tree stage at SS and FF. With
 the routed figures about 39 ps below these, the latest sink is expected near
 333 ps and the skew near 66 ps, which run 14 is to confirm.
 
+Run 14, the same flow from an empty build, gave at SS: 372.2 ps and 65.9 ps
+at the clock-tree stage (as in run 13), 362.4 ps and 72.1 ps with the global
+router's parasitics (run 12: 380.8 and 89.1 ps), and 328.5 ps and 64.7 ps on
+the routed database before the routed ECO, whose clock step then had nothing
+to slow. The latest sinks are again circuit-table registers, now 21.5 ps
+inside the target, and the earliest the clocks of schedule SRAMs 6 and 7 at
+263.8 ps.
+
 In run 12, the release run, the earliest sinks were indeed two schedule SRAM
 clocks. The routed ECO slowed their taps to 274.7 ps (from 270.2 ps on the
 same routed design in run 10), which gives a skew of 77.0 ps. The latest sinks, circuit-table registers,
 came at 351.6 ps, 7 ps later than in run 9, so the insertion target is missed
-by 1.6 ps. Every clock buffer on their path is SLVT already. The register
-trees of the table above are what remains to meet both targets together, and
-they need a new clock-tree and route run.
+by 1.6 ps. Every clock buffer on their path is SLVT already. The trace of
+that path in run 13 found the extra buffer that the section above removes, so
+the register trees of the earlier table were not needed: run 14 meets both
+targets without them.
 
 The SRAM hold check at FF has about 47 ps of clock to output, the SRAM clock
 10 to 50 ps ahead of the register leaves, and 55 ps of hold with the

@@ -46,7 +46,8 @@ netlists of run 8, and passed 18 of 18.
      - 32.4 s and 33.6 s; 39.6 s in run 9's sign-off, with twelve sign-off
        jobs and the own checks on the machine; 46.9 s in run 12's sign-off
        (class methods in as well), with the same jobs and the routed ECO's
-       bad cases beside it, at a load of about 15 on 15 cores
+       bad cases beside it, at a load of about 15 on 15 cores; 42.6 s in
+       run 14's sign-off under the same conditions
 
 The times are sign-off's own figure, taken with the machine at a load of 5 to
 27 on 15 cores.

@@ -131,6 +131,16 @@ read.
      - not routed
      - latest clk_core sink 372.2 ps, skew 65.9 ps (M5 estimate; run 12: 390.6, 83.5)
 
+   * - 14, make signoff from an empty build, TX roots off the ribs, release 1.1
+     - 9756fe9, every stage
+     - GDS, views, sign-off in full, own checks
+     - +3.7 (TX pin, SS), SIGNOFF PASS
+     - 0
+     - +4.0 at FF; TX output hold +3.7 at SS
+     - 0
+     - 0, LVS clean
+     - 74,833 cells, 11,354 um2, 55.5% utilization; clk_core insertion 328.5 ps, skew 64.7 ps
+
 The records below give the cause and the fix of each.
 
 .. toctree::
@@ -145,3 +155,4 @@ The records below give the cause and the fix of each.
    run10_routed_preview
    run12_signoff
    run13_clock_tree_trial
+   run14_signoff

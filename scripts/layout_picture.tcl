@@ -8,8 +8,8 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
-# Highlight the trunk, spine, ribs and lane roots
-foreach pattern {clk_core_trunk_* clk_core_spine* clk_core_rib_* clk_core_tx_root_* rx_fclk*_root} {
+# Highlight the trunk, spine, ribs, TX branches and lane roots
+foreach pattern {clk_core_trunk_* clk_core_spine* clk_core_rib_* clk_core_tx_feed_* clk_core_tx_branch_* clk_core_tx_root_* rx_fclk*_root} {
   select -type Net -name $pattern -highlight 0
 }
 
