@@ -104,7 +104,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/cell_switch.toml --only lock,design,bench,mutants,coverage`, the
 bench on its bad input (`make check-bench-cases`), synthesis, floorplan and global placement with
 the flow's own checks, the floorplan and scan check (`scripts/check_floorplan.tcl`) on the placed
-database and on its bad cases, and `signoff run --early` on the placed database. A clean clone of 97685fd (v1.0) took 30 minutes with the default 8 threads, an empty HOME and the machine's PATH and kit variables, on an idle machine, and one of c77b41d took 35 minutes with 6 threads while run 12 ran beside it.
+database and on its bad cases, and `signoff run --early` on the placed database. A clean clone of c97273e (the flow and checks of v1.1) took 34 minutes with the default 8 threads, an empty HOME and the machine's PATH and kit variables, while run 14's own checks ran beside it; one of 97685fd (v1.0) took 30 minutes on an idle machine.
 
     make signoff
 
