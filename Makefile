@@ -229,21 +229,20 @@ $(STAMPS)/finish: $(STAMPS)/eco_routed $(DIGESTS)/finish
 HANDOFF := $(BUILD)/handoff
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
-VIEW_ENVIRONMENT = VIEW_RESULTS=$(RESULTS) VIEW_OUTPUT=$(HANDOFF) VIEW_WORK=$(BUILD)/views \
+VIEW_ENVIRONMENT = VIEW_RESULTS=$(VIEW_RESULTS) VIEW_OUTPUT=$(VIEW_OUTPUT) VIEW_WORK=$(VIEW_WORK) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 VIEW_SESSION = $(VIEW_ENVIRONMENT) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl
 VIEW_MODEL_SESSION = $(VIEW_ENVIRONMENT) $(OPENROAD) -exit -no_init -no_splash -threads 2 flow/views.tcl
 
-.PHONY: views
-views: $(STAMPS)/views
-$(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	rm -rf $(HANDOFF) $(BUILD)/views
-	mkdir -p $(HANDOFF) $(BUILD)/views
-	@echo "views: abstract and netlist"
-	@VIEW_TASK=abstract $(VIEW_SESSION) > $(BUILD)/views/abstract.log 2>&1 || \
-	  { tail -20 $(BUILD)/views/abstract.log; exit 1; }
+# Write the views of VIEW_RESULTS into VIEW_OUTPUT
+define write_views
+	rm -rf $(VIEW_OUTPUT) $(VIEW_WORK)
+	mkdir -p $(VIEW_OUTPUT) $(VIEW_WORK)
+	@echo "views: abstract and netlist of $(VIEW_RESULTS)"
+	@VIEW_TASK=abstract $(VIEW_SESSION) > $(VIEW_WORK)/abstract.log 2>&1 || \
+	  { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	@for mode in $(VIEW_MODES); do \
-	  sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(BUILD)/views/constraints_$$mode.log; \
+	  sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(VIEW_WORK)/constraints_$$mode.log; \
 	  echo "views: constraints of $$mode"; \
 	  VIEW_TASK=constraints VIEW_MODE=$$mode VIEW_CORNER=SS VIEW_SDC=$$sdc $(VIEW_SESSION) > $$log 2>&1 || \
 	    { tail -20 $$log; exit 1; }; \
@@ -252,7 +251,7 @@ $(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraint
 	@pids=""; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(BUILD)/views/model_$${mode}_$$corner.log; \
+	    sdc=$(SOURCE)/constraints/$$mode.sdc; log=$(VIEW_WORK)/model_$${mode}_$$corner.log; \
 	    echo "views: timing model of $$mode at $$corner"; \
 	    VIEW_TASK=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc $(VIEW_MODEL_SESSION) > $$log 2>&1 & \
 	    pids="$$pids $$!:$$log"; \
@@ -263,9 +262,18 @@ $(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraint
 	  if ! wait $${entry%%:*}; then echo "views: session failed, see $${entry#*:}"; tail -20 $${entry#*:}; failed=1; fi; \
 	done; \
 	exit $$failed
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cell_switch.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cell_switch.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUTPUT)/cell_switch.gds
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_OUTPUT)/cell_switch.spef
 	touch $@
+endef
+
+.PHONY: views
+views: $(STAMPS)/views
+$(STAMPS)/views: VIEW_RESULTS = $(RESULTS)
+$(STAMPS)/views: VIEW_OUTPUT = $(HANDOFF)
+$(STAMPS)/views: VIEW_WORK = $(BUILD)/views
+$(STAMPS)/views: $(STAMPS)/finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	$(write_views)
 
 # Hand-off view check
 # A session of its own reads the database that made the views and compares each view with it.
@@ -438,25 +446,235 @@ check-early: ci-flow
 .PHONY: ci
 ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
 
-# Sign-off: the command in full, with the project's own checks on the final database beside it
+# Functional ECO of release 1.2
+# The patch in eco/ goes onto a copy of the sources, which is synthesized on its own. The registers whose next state
+# changed get their new cones in release 1.1's final database, placed on free sites and routed on their own, while
+# every other cell and wire stays.
+ECO := $(BUILD)/eco
+ECO_SOURCE := build/eco/src
+ECO_RESULTS := $(WORK)/results/asap7/cell_switch/eco
+ECO_LOGS := $(WORK)/logs/asap7/cell_switch/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/config.mk \
+  WORK_HOME=$(WORK) \
+  FLOW_VARIANT=eco \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ECO_SOURCE_INPUTS := eco/counter_clear_event.patch scripts/eco_source.sh design.json rtl rtl/models tb constraints flow \
+  scripts
+ECO_STAGE_INPUTS := eco/netlist_patch.py eco/place.tcl eco/route.tcl eco/route_scratch.tcl eco/route_check.tcl \
+  eco/route_wires.tcl
+
+# Digest files of the checkout
+define checkout_digest
+$(shell mkdir -p $(DIGESTS) && \
+  find $(2) -maxdepth 1 -type f 2>&1 | LC_ALL=C sort | while read -r name; do \
+    if [ -f "$$name" ]; then sha256sum "$$name"; else echo "missing $$name"; fi; done > $(DIGESTS)/$(1).new.$$$$ && \
+  { cmp -s $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1) && rm $(DIGESTS)/$(1).new.$$$$ || mv $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1); })
+endef
+
+$(call checkout_digest,eco_source,$(ECO_SOURCE_INPUTS))
+$(call checkout_digest,eco_stage,$(ECO_STAGE_INPUTS))
+
+# Patched copy of the sources
+.PHONY: eco-source
+eco-source: $(STAMPS)/eco_source
+
+$(STAMPS)/eco_source: $(DIGESTS)/eco_source
+	scripts/eco_source.sh $(ECO_SOURCE)
+	mkdir -p $(STAMPS)
+	touch $@
+
+# Synthesis of the patched RTL with the flow's own settings
+$(STAMPS)/eco_synth: $(STAMPS)/eco_source $(STAMPS)/synth
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
+	touch $@
+
+# Netlist patch: changed registers, the cells of their new cones, and the gates left dead
+ECO_LIBERTY = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(SOURCE)/flow/config.mk \
+  WORK_HOME=$(WORK) print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')
+ECO_YOSYS_LIBERTY = $(foreach library,$(ECO_LIBERTY),read_liberty -lib -ignore_miss_dir $(library);)
+
+$(STAMPS)/eco_patch: $(STAMPS)/eco_synth $(STAMPS)/finish $(DIGESTS)/eco_stage
+	@test -n "$(ECO_LIBERTY)" || { echo "eco: the flow gave no Liberty files"; exit 1; }
+	mkdir -p $(ECO)
+	yosys -q -p "$(ECO_YOSYS_LIBERTY) read_verilog $(RESULTS)/6_final.v; hierarchy -top cell_switch; \
+	  write_json $(ECO)/database.json"
+	yosys -q -p "$(ECO_YOSYS_LIBERTY) read_verilog $(ECO_RESULTS)/1_2_yosys.v; hierarchy -top cell_switch; \
+	  setattr -mod -unset keep_hierarchy; flatten; write_json $(ECO)/patched.json"
+	python3 eco/netlist_patch.py --liberty $(ECO_LIBERTY) --base-synth $(RESULTS)/1_2_yosys.v \
+	  --new-synth $(ECO_RESULTS)/1_2_yosys.v --database $(ECO)/database.json --new $(ECO)/patched.json \
+	  --invert-cell INVx1_ASAP7_75t_L --edits $(ECO)/edits.tsv
+	touch $@
+
+# New cells on free sites beside their loads, every other cell locked
+$(STAMPS)/eco_place: $(STAMPS)/eco_patch
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=eco_1_place \
+	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO)/edits.tsv ECO_OUTPUT=$(ECO_RESULTS)/eco_1_place.odb \
+	  ECO_NETS=$(ECO)/nets.txt
+	touch $@
+
+# Route the changed nets alone, holding every other wire
+# The stage runs its sessions with four threads, since the detailed router's result depends on the count.
+$(STAMPS)/eco_route: $(STAMPS)/eco_place
+	mkdir -p $(ECO)/route
+	@echo "eco: routing the nets of $(ECO)/nets.txt, log $(ECO)/route.log"
+	@ECO_ROUTE_INPUT=$(ECO_RESULTS)/eco_1_place.odb ECO_ROUTE_NETS=$(ECO)/nets.txt \
+	  ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route.tcl > $(ECO)/route.log 2>&1 || \
+	  { grep "^eco_route" $(ECO)/route.log; tail -20 $(ECO)/route.log; exit 1; }
+	@grep "^eco_route" $(ECO)/route.log
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	touch $@
+
+# Extraction, final report and GDS, then timing at every corner in both modes
+ECO_CHECK = $(ECO_ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed_fixes.tcl NUM_CORES=2 ECO_FIX_TASK=check \
+  ECO_FIX_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FIX_INPUT=$(ECO_RESULTS)/6_final.odb ECO_FIX_OUTPUT=none
+
+$(STAMPS)/eco_finish: $(STAMPS)/eco_route
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	@pids=""; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    $(ECO_CHECK) ECO_FIX_CORNER=$$corner ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
+	      RUN_LOG_NAME_STEM=eco_3_check_$${corner}_$$mode > /dev/null 2>&1 & \
+	    pids="$$pids $$!:$${corner}_$$mode"; \
+	  done; \
+	done; \
+	failed=0; \
+	for entry in $$pids; do \
+	  log=$(ECO_LOGS)/eco_3_check_$${entry#*:}.log; \
+	  if wait $${entry%%:*}; then grep -h "^Worst slack" $$log; else echo "eco: check failed, see $$log"; \
+	    grep -h -e "^Worst slack" -e "^FAIL" $$log; failed=1; fi; \
+	done; \
+	exit $$failed
+	mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/final_eco.odb
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/final_eco.gds
+	touch $@
+
+.PHONY: eco
+eco: $(STAMPS)/eco_finish
+
+# ECO stage on its bad input
+# A copy of the edits names a register that the database lacks, and the placement step must stop on it before any
+# edit is made.
+.PHONY: check-eco-cases
+check-eco-cases: $(STAMPS)/eco_patch
+	@mkdir -p $(BUILD)/cases
+	tests/cases/eco_register_missing.sh $(ECO)/edits.tsv $(BUILD)/cases/eco_register_missing.tsv
+	@log=$(BUILD)/cases/eco_register_missing.log; \
+	if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=eco_case_register_missing \
+	    ECO_INPUT=$(RESULTS)/6_final.odb ECO_EDITS=$(BUILD)/cases/eco_register_missing.tsv \
+	    ECO_OUTPUT=$(BUILD)/cases/eco_register_missing.odb ECO_NETS=$(BUILD)/cases/eco_register_missing.txt \
+	    > $$log 2>&1; then \
+	  echo "case eco_register_missing: the stage passed, a failure was expected"; exit 1; \
+	elif grep -q "the database has no instance .*_missing" $$log && [ ! -e $(BUILD)/cases/eco_register_missing.odb ]; then \
+	  echo "case eco_register_missing: the stage failed as expected"; grep -h -m 1 "has no instance" $$log; \
+	else \
+	  echo "case eco_register_missing: the stage failed, but not on the missing register, see $$log"; exit 1; \
+	fi
+
+# ECO route check on its bad input
+# One held wire of the routed database is moved by 9 nm in memory, and the check must name it.
+.PHONY: check-eco-route-cases
+check-eco-route-cases: $(STAMPS)/eco_route
+	@mkdir -p $(BUILD)/cases
+	@log=$(BUILD)/cases/eco_route_held_moved.log; \
+	if ECO_ROUTE_CHECK=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
+	    ECO_ROUTE_EDIT=$(CURDIR)/tests/cases/eco_route_held_moved.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route_check.tcl > $$log 2>&1; then \
+	  echo "case eco_route_held_moved: check passed, a failure was expected"; exit 1; \
+	elif grep -q "^EDIT: held net" $$log && grep -q "held nets changed" $$log; then \
+	  echo "case eco_route_held_moved: check failed as expected"; grep -h -e "^EDIT" -e "held nets changed" $$log; \
+	else \
+	  echo "case eco_route_held_moved: the check did not fail on the moved wire, see $$log"; exit 1; \
+	fi
+
+# Patched bench on the frozen RTL
+# The bench of the patch must fail on release 1.1's RTL, on its check of an event in a clearing write's cycle.
+.PHONY: check-eco-bench-case
+check-eco-bench-case: $(STAMPS)/eco_source
+	scripts/eco_bench_case.sh $(BUILD)/cases/eco_bench
+
+# Hand-off views of the ECO database
+ECO_HANDOFF := $(ECO)/handoff
+
+.PHONY: eco-views
+eco-views: $(STAMPS)/eco_views
+$(STAMPS)/eco_views: VIEW_RESULTS = $(ECO_RESULTS)
+$(STAMPS)/eco_views: VIEW_OUTPUT = $(ECO_HANDOFF)
+$(STAMPS)/eco_views: VIEW_WORK = $(ECO)/views
+$(STAMPS)/eco_views: $(STAMPS)/eco_finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	$(write_views)
+
+# Own checks on the ECO database
+.PHONY: check-eco-views check-eco-scan check-eco-xcheck check-eco-targets
+check-eco-views: $(STAMPS)/eco_views
+	CHECK_VIEWS_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_VIEWS_FOLDER=$(ECO_HANDOFF) CHECK_VIEWS_WORK=$(ECO)/views/check \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_views.tcl
+
+check-eco-scan: $(STAMPS)/eco_finish
+	SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+	  SCAN_WORK=$(ECO)/scan_shift $(SCAN_SHIFT)
+
+check-eco-xcheck: $(STAMPS)/eco_finish
+	XCHECK_DATABASE=$(ECO_RESULTS)/6_final.odb XCHECK_WORK=$(ECO)/xcheck $(XCHECK)
+
+check-eco-targets: $(STAMPS)/eco_finish
+	scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
+
+# Sign-off: the command in full on release 1.1 and on the ECO, with the project's own checks on both databases
 # Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
-# $(BUILD)/own_checks.log while the command runs.
+# $(BUILD)/own_checks.log while the two sign-off runs share the cores.
 OWN_CHECKS := check-eco-routed-cases check-mutant-proofs check-floorplan check-floorplan-cases check-scan check-xcheck \
   check-simulation-cases check-views check-targets check-targets-cases
+ECO_OWN_CHECKS := check-eco-cases check-eco-route-cases check-eco-bench-case check-eco-views check-eco-scan check-eco-xcheck check-eco-targets
+SIGNOFF_CONFIGS := cell_switch cell_switch_eco
 
 .PHONY: signoff
-signoff: views
+signoff: views eco-views
 	@failed=""; \
-	( for check in $(OWN_CHECKS); do \
+	( for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RESULTS)/3_place.odb || echo "own check failed: $$check"; \
 	  done ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/cell_switch.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record \
+	    --out $(BUILD)/signoff/$$config > $(BUILD)/signoff_$$config.log 2>&1 & \
+	  pids="$$pids $$!:$$config"; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed signoff:$${entry#*:}"; \
+	  echo "== signoff of $${entry#*:}"; tail -40 $(BUILD)/signoff_$${entry#*:}.log; \
+	done; \
 	wait $$own || failed="$$failed own-checks"; \
 	cat $(BUILD)/own_checks.log; \
 	failed="$$failed $$(sed -n 's/^own check failed: //p' $(BUILD)/own_checks.log | tr '\n' ' ')"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Release bars on both configurations, after make signoff
+.PHONY: release
+release:
+	@failed=""; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --release \
+	    --out $(BUILD)/signoff/release_$$config > $(BUILD)/release_$$config.log 2>&1 & \
+	  pids="$$pids $$!:$$config"; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	  echo "== release bars of $${entry#*:}"; tail -40 $(BUILD)/release_$${entry#*:}.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
+	echo "make release: both configurations passed"
+
 .PHONY: clean
 clean:
-	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases
+	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases $(ECO)

@@ -247,6 +247,17 @@ local slot 1023, and the upstream guard cell is never forwarded.
 A programmed read slot of 1023 never aligns the lane.
 
 
+Slot cycles
+===========
+
+Some rules below are given in the cycles of the core's slot grid, which runs 5
+clk_core cycles ahead of the TX pins. Slot cycle k of a slot begins at the
+clk_core rising edge 5 cycles before the edge that launches word k of that
+slot's cell on the TX pins, which is the rising edge of tx_fclk<i> that carries
+beat A of word k. A slot has cycles 0 to 7, and the guard slot has 7, 8 or 9
+cycles. The end of a slot cycle is the edge at which the next cycle begins.
+
+
 Local port
 ==========
 
@@ -262,8 +273,16 @@ cell. Once word 0 of a cell has been taken, loc_in_ready stays high until word
 always accepted to its end. In a core reset loc_in_ready falls at the first
 clk_core edge after the synchronized core reset asserts.
 
-The circuit in word 0 is looked up in the circuit table within 10 cycles after
-word 0 is taken, and the cell is judged by the entry at that time.
+The circuit in word 0 is looked up in the circuit table, and the cell is judged
+by the entry at that time. When no earlier cell is still waiting for its lookup
+or its outcome, the lookup begins in the first of slot cycles 4 to 8 that comes
+at least two cycles after the cycle in which word 0 is taken, and it reads the
+table in the cycle after it begins. The outcome of the cell is decided in its
+commit cycle. This is the first of slot cycles 1, 4 and 6 that comes after the
+cycle in which word 7 is taken and at least 3 cycles after the lookup began,
+except cycle 6 of a guard slot of 7 cycles. A cell that arrives while an
+earlier one is still waiting is looked up and committed after it, in the order
+of arrival.
 
 * A cell whose circuit is not valid, is not local (input other than 8) or has a
   queue index of INJECT_QUEUES or more is dropped and counted in
@@ -322,6 +341,20 @@ The register port uses a four-phase handshake on clk_mgmt.
 Inside the block the request and acknowledge cross between clk_mgmt and
 clk_core as levels, and the address and data are copied into clk_core when the
 core accepts the request, and the host's bus is not read after that.
+
+Register port timing
+--------------------
+
+A request is accepted at the first rising edge of clk_mgmt at which reg_req is
+high and reg_ack has been low for at least 3 clk_mgmt cycles of 4 ns. After a
+management reset the 8 cycles given in Resets must also have passed. The
+request level then crosses into clk_core through a two-flip-flop synchronizer.
+In a simulation without delays, in which no clk_core rising edge falls at the
+same time as the accepting clk_mgmt edge, an access to a counter is made at the
+fifth clk_core rising edge after that clk_mgmt edge. A write clears the counter
+at that edge (see Counters), and a read returns its value from before that
+edge. In the chip the synchronizer can take the request one cycle later, so the
+access is made at the fifth or the sixth edge.
 
 Register map
 ------------
@@ -489,8 +522,63 @@ Counters
 
 Every counter is 16 bits in [15:0]. It counts at most one event per cycle,
 stops at 0xFFFF, is cleared by any write whatever the data, and is 0 after a
-core reset. An event in the cycle of a clearing write is lost, and the counter
-reads 0 after the write.
+core reset.
+
+A clearing write takes effect at one clk_core edge (see Register port timing).
+An event that the counter counts at that same edge is kept, so the counter
+reads 1 after the write. With no event at that edge it reads 0. Release 1.2
+changed this rule. In release 1.1 the write won, the event was lost and the
+counter read 0.
+
+The table gives the edge at which each counter counts its event, as seen at the
+pins. An event meets a clearing write when the two fall on the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - counter
+     - edge at which an event is counted
+   * - TIMER_OUTSIDE, TIMER_REACQUIRED
+     - the second clk_core rising edge after the one at which interval_start
+       is sampled high
+   * - TIMER_MISSED
+     - the end of slot cycle 0 of slot 1
+   * - SCHEDULE_REFUSED
+     - the edge at which the refused write is made
+   * - LANE_SLIPS i, LANE_ALIGN_ERRORS i
+     - the end of slot cycle 0 of the slot at whose start the lane reads, which
+       for an align error is the programmed read slot
+   * - LANE_FRAMING_ERRORS i, LANE_OVERFLOWS i
+     - not fixed against the pins (see below)
+   * - OUTPUT_CRC_ERRORS o, OUTPUT_CIRCUIT_ERRORS o, OUTPUT_CELLS o
+     - the edge that launches word 7 of the cell on the TX pins of output o.
+       For output 8 it is the edge that launches word 7 of the same slot on
+       the TX lanes.
+   * - INJECT_ACCEPTED, INJECT_DROP_INVALID, INJECT_DROP_CAP
+     - the end of the second cycle after the cell's commit cycle (see Local
+       port). A new cell dropped because no free cell was held is counted in
+       INJECT_DROP_INVALID at the second edge after its start word is taken,
+       or later while other drops are counted.
+   * - RECEIVE_CELLS
+     - the edge after the one that launches word 7 of the same slot on the TX
+       lanes
+   * - RECEIVE_DROPS
+     - the edge after the one that launches word 0 of the dropped cell's slot
+       on the TX lanes
+
+Every counter is kept in clk_core. SCHEDULE_REFUSED never meets its clear,
+because its event and the clearing write both come from register accesses.
+The core makes one access at a time, so the refused write and the clearing
+write are different accesses, many cycles apart. Events that a write causes
+later, such as an align error at a newly programmed read slot or the drop of a
+cell whose queue was flushed, are not made in the access itself and can meet a
+later clearing write. The events of
+LANE_FRAMING_ERRORS and LANE_OVERFLOWS are found in the rx_fclk<i> domain and
+reach clk_core through a synchronizer, so their edge cannot be placed from the
+pins to the cycle. They can still meet a clearing write, and they are then
+counted. The events of every other counter come from clk_core logic and can
+meet a clearing write.
 
 Control and status
 ------------------
@@ -598,7 +686,8 @@ Requests that meet
        circuit, and counts it if its mark arrived as zero. The schedule must
        not do this.
    * - counter event in the cycle of its clearing write
-     - the write wins, the event is lost and the counter reads 0
+     - the event is counted, and the counter reads 1 after the write (see
+       Counters)
    * - counter event at 0xFFFF
      - the counter stays at 0xFFFF
    * - enqueue and flush of one queue in one cycle

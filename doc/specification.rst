@@ -815,6 +815,107 @@ was not tried here. An ECO that adds cells would then have to run inside the
 detailed-route step, with its own extraction, which is not in the flow either.
 
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 changes one behaviour of the counters: an event in the cycle of a
+clearing write is counted, so the counter reads 1 after the write (Cell switch
+interface, Counters). The change is made as a production block would make it
+after hand-off, as an ECO on release 1.1's final routed database. rtl/, the
+flow and the constraints stay as they were, so make still rebuilds release
+1.1. The RTL change, with the reference model and testbench changes that go
+with it, is eco/counter_clear_event.patch, which make applies to a copy of the
+sources in build/eco/src.
+
+The change in register_port.sv takes the clear out of the reset condition. A
+clearing write now loads {15'd0, event} into its counter instead of 0. Bits
+15 to 1 load 0 on a clearing write as before, so only bit 0 of each counter
+gets a new next state.
+
+.. list-table:: Expected change
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Bound
+   * - Registers with a new next state
+     - bit 0 of the 4 timer, 32 lane, 27 output and 5 local counters
+     - exactly 68
+   * - Registers added or removed
+     - the patch adds no state
+     - 0
+   * - Cells added
+     - bit 0 needs the clear decode of its counter apart from the reset, a
+       select between the event and the count, and the reset gate, which the
+       frozen netlist lacks (there the clear and the reset form one term), so
+       at most four cells for each register
+     - at most 272
+   * - Cells removed
+     - the gates that fed bit 0 alone (the toggle of bit 0 and its gating by
+       the joint clear and reset term), two for each register
+     - at most 136
+   * - Cells moved or resized
+     - every start cell is locked
+     - 0
+   * - Nets rerouted
+     - the nets that the new cells drive (at most 272), the nets that they
+       read, at most six a register (clear decode, event, count bit, full
+       flag, reset and increment, 408), and the nets that lose a pin when
+       a gate is removed (at most two a removed gate, 272)
+     - at most 952
+
+The stage has four steps, each a make target on release 1.1's build.
+
+1. Synthesis of the patched copy with the flow's own settings, then
+   eco/netlist_patch.py. It compares the two synthesized netlists module by
+   module, and for every register whose next-state cone reaches a changed
+   module it simulates the next state in the final database and in the new
+   netlist from the same 524,288 random states (registers are matched by
+   name). A register whose next state differs is changed. Its cone is copied
+   from the new netlist down to nets that the database already carries,
+   found by the same simulation (an inverter is added where only the
+   complement exists, and buffers are skipped). Gates of the database that
+   then drive nothing are removed. Nothing computes the patch but this
+   comparison, and the equiv check of sign-off proves the result against
+   the new netlist.
+2. eco/place.tcl applies the edits, locks every start cell, lifts the filler
+   cells, places each new cell at the centre of the cells that it connects
+   to and legalizes it with detailed_placement, and then puts back every
+   filler cell that no new cell overlaps. The gaps beside the new cells get
+   the platform's fill cells of the displaced filler's threshold voltage.
+3. eco/route.tcl routes the nets whose pins changed and holds every other
+   wire (see below).
+4. The final report of the flow extracts the parasitics and writes the
+   database and the GDS, and eco_routed_fixes.tcl times setup and hold at SS,
+   TT and FF in both modes and fails on any negative slack.
+
+A plain incremental reroute cannot hold the other wires on this design: the
+detailed router lays a new route over every net (see Routed ECO). eco/route.tcl
+therefore writes a DEF of the placed database without the old wires of the
+listed nets and routes in a scratch session loaded from it. There every held
+net becomes a special net with its shapes as special wires, which the detailed
+router neither routes nor moves. Three traps of this OpenROAD version shape the
+session. The global router sees special wires only on supply nets, so each held
+net keeps its ordinary wires beside the special copy (M2 capacity drops from
+1,123,213 to 685,212 in the global router's count). The detailed router widens
+a special box of shape type NONE and stops on a box that is odd in both
+directions, so the copies are COREWIRE boxes and odd boxes are split. The
+clock nets' double spacing is not applied to fixed wires, so 767 widened
+obstructions cover the held clock wires. The routed wires are then copied back
+into the placed database, and a check in a session of its own compares a
+digest of every held net's wires and every cell with the records taken before,
+fails on any detailed-route violation, and checks that each routed net is
+connected. The check is seen to fail on a held wire moved by 9 nm
+(tests/cases/eco_route_held_moved.tcl). ASAP7's LEF files carry no antenna
+rules, so check_antennas on the routed nets proves nothing here; the antenna
+check of sign-off covers the whole layout.
+
+On run 14's database the comparison found exactly the 68 registers. Its edits
+add 237 cells and remove 132, and 628 nets have a changed pin. After
+placement, with placement parasitics, the 68 registers had at least 99 ps of
+setup slack at SS and 21.7 ps of hold slack at FF.
+
+
 Power
 =====
 

@@ -352,3 +352,167 @@ outcome is only covered through the half-period steps of the pauses. Every
 flip-flop starts at 0, including those without reset, so a power-up state with
 other values in them is not covered. The grid proof of mutant 96 leaves the
 write side out and rests on lemma 7 for it.
+
+
+Counter clears in release 1.2
+=============================
+
+Release 1.2 keeps an event that a counter counts on the edge of its clearing
+write, so the counter reads 1 after that write (Cell switch interface, section
+Counters). The change is an ECO on the frozen design. rtl/ and tb/ stay as they
+were for release 1.1, and the RTL change, the testbench test and the model
+function that goes with it are one patch, eco/counter_clear_event.patch.
+
+To build the patched sources, run ``scripts/eco_source.sh build/eco/src``. The
+script copies rtl, tb, constraints, flow, scripts and design.json into the
+folder, applies every patch in eco/ with no fuzz, and points the copy's
+design.json at the copied files, with paths from the repository root. Sign-off
+reads them from the repository root, as the design check and the bench build
+command of the runs below show. A hunk that does not apply stops the script.
+
+Test
+----
+
+The errors run ends with the new test, after the check that clears each of the
+68 counters alone. By then the lanes are stopped and the injection queues are
+empty, so the only events are the ones that the test makes. For each kind of
+counter the test places one event on the edge of a clearing write and expects
+the counter to read 1. It then places one on the edge before the write and
+expects 0. The reference model's count_after_clear gives both values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - kind
+     - counter
+     - event
+   * - timer
+     - TIMER_OUTSIDE
+     - a strobe in the middle of an interval, sampled two edges before the
+       counting edge
+   * - lane
+     - LANE_ALIGN_ERRORS 5
+     - lane 5 leaves reset with its clock stopped, so it never sees an
+       interval mark, and is programmed to the read slot whose cycle 0 ends on
+       the counting edge
+   * - injection
+     - INJECT_ACCEPTED
+     - a cell of eight words in a row into queue 4, which no slot serves,
+       started so that its commit cycle ends two cycles before the counting
+       edge
+   * - output
+     - OUTPUT_CELLS 3
+     - a cell of queue 0 that output 3 sends in a chosen slot, counted on the
+       launch of word 7
+   * - receive
+     - RECEIVE_CELLS
+     - a cell of queue 0 that output 8 sends in a chosen slot, counted one edge
+       after the launch of word 7
+
+The testbench finds every edge from the ports. It counts clk_core edges from
+the interval mark on the TX pins, and places the events and the writes by the
+Cell switch interface, sections Slot cycles, Register port timing and Counters.
+A write is made at the fifth clk_core edge after the clk_mgmt edge that takes
+its request. For a write on edge k the testbench therefore stretches one low
+phase of clk_mgmt to between 2 and 6 ns, which puts that clk_mgmt edge half a
+core cycle after edge k - 5. No clk_core edge then comes near it, so the
+synchronizer has only one outcome. The next cycle of clk_mgmt is 4 ns again.
+
+The two places of the write differ by one edge, and release 1.1 and 1.2 differ
+only where the write and the event share an edge. The first check therefore
+fails on release 1.1, and both checks pass only with the timing that the
+interface gives, since an error of one edge in either direction fails one of
+them on release 1.2 as well. The check before it clears every counter with no
+event and expects 0, and it catches a clear that loads 1 whatever the event (a
+hand-made mutant of the patched line, simulated once).
+
+Run on the frozen RTL
+---------------------
+
+``scripts/eco_bench_case.sh build/eco/case`` builds the patched copy, puts the
+frozen rtl/ back under the patched testbench, and runs the errors test alone
+with ``signoff run build/eco/case/cell_switch.toml --only bench``. It passes
+only when the bench fails on the new check. Its run gave:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 1 items passed, 120 s
+   eco bench case: bench failed as expected, on the new check
+   [96642357] ERROR: TIMER_OUTSIDE reads 0 after a clearing write at the edge of its event, expected 1
+   [96816442] ERROR: LANE_ALIGN_ERRORS 5 reads 0 after a clearing write at the edge of its event, expected 1
+   [96902073] ERROR: INJECT_ACCEPTED reads 0 after a clearing write at the edge of its event, expected 1
+   [97195665] ERROR: OUTPUT_CELLS 3 reads 0 after a clearing write at the edge of its event, expected 1
+   [97437502] ERROR: RECEIVE_CELLS reads 0 after a clearing write at the edge of its event, expected 1
+   BENCH FAIL
+
+The five writes one edge after their events read 0 on the frozen RTL as well.
+
+Results
+-------
+
+The ECO has no sign-off configuration of its own yet. The patched copy was
+therefore checked with a temporary one, build/eco_function.toml, which includes
+signoff/cell_switch.limits.toml, names the design build/eco/src/design.json and
+copies the macro, inserted and crossing tables of signoff/cell_switch.toml:
+
+.. code-block:: text
+
+   signoff run build/eco_function.toml --only design,bench,mutants,coverage -j 4 --out build/signoff_eco_function
+   signoff run build/eco_function.toml --only design,bench -j 4 --out build/signoff_eco_bench
+   signoff run signoff/cell_switch.toml --only design,bench -j 4
+
+The last line ran three times on the repository for comparison, each with an
+output folder of its own, and the third right before the second line. The
+machine carried other work at a load of 2 to 9 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.1 (repository)
+     - release 1.2 (patched copy)
+   * - design and bench checks
+     - pass, 9 of 9 runs
+     - pass, 9 of 9 runs
+   * - bench_cycles_per_cell
+     - 8
+     - 8
+   * - rtl_simulation_s
+     - 36.7 s at a load of 2 to 5, 42.1 s and 42.0 s at 6 to 9
+     - 33.5 s beside the coverage and mutants checks at about 7, 41.0 s at 7
+       to 9
+   * - simulated time of the errors run
+     - 96.5 µs
+     - 98.3 µs
+   * - CPU time of the nine runs, each alone, best of three
+     - 37.3 s
+     - 35.8 s
+   * - coverage, lines and branches
+     - 99.6% and 99.2% (run 14)
+     - 99.6% (1,113 of 1,117) and 99.2% (482 of 486)
+   * - mutants caught
+     - 29 of 30, 19 of 20 (run 14)
+     - 29 of 30, 19 of 20
+   * - survivors
+     - 24 and 96
+     - 24 and 96
+
+The new test adds 1.8 µs to the 979 µs that the nine runs simulate, about
+0.1 s of CPU time. The times measured on the machine cannot show so small a
+difference. The CPU times were taken at a load of 7 to 9, where one run varied
+by more than 1 s from one set of repeats to the next, and rtl_simulation_s
+moved by 5 s on the repository alone. It came out under the 40 s of the
+bench_time row in signoff/pending in one run of each and over it in the others.
+
+The two survivors are the mutants of the same places as before,
+rtl/elastic_buffer.sv lines 149 and 253 (see Surviving mutants). The patch does
+not touch that file, so the proofs of ``make check-mutant-proofs`` hold for the
+patched copy as they stand. They were not run again. No mutant of the draw fell
+in the changed lines of rtl/register_port.sv.
+
+Not run on the patched copy: the gate-level check, the lock check and every
+check after synthesis, so no netlist of release 1.2 has been simulated. The
+counting edges of the counters outside the table above come from the RTL and
+are not exercised by the testbench.

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ECO bench on the unpatched RTL
+
+set -uo pipefail
+
+if [ $# -ne 1 ]; then
+  echo "usage: scripts/eco_bench_case.sh OUT (a folder under build/, for example build/eco/case)" >&2
+  exit 2
+fi
+out=${1%/}
+cd "$(dirname "$0")/.."
+check="after a clearing write at the edge of its event"
+
+# Build the patched copy, then put the frozen RTL back under the patched bench
+scripts/eco_source.sh "$out" || exit 1
+rm -rf "$out/rtl"
+cp -r rtl "$out/rtl"
+if ! diff -r -q rtl "$out/rtl" > /dev/null; then
+  echo "eco bench case: $out/rtl differs from rtl" >&2
+  exit 1
+fi
+echo "eco bench case: frozen rtl with the patched bench in $out, run test=errors"
+
+# Run the errors test alone under a copy of the sign-off configuration
+python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = ["+test=errors"]; json.dump(design, open(sys.argv[1], "w"), indent=2)' "$out/design.json"
+if ! grep -q '^design = "design.json"$' signoff/cell_switch.toml; then
+  echo "eco bench case: signoff/cell_switch.toml does not name design.json" >&2
+  exit 1
+fi
+sed "s|^design = \"design.json\"$|design = \"$out/design.json\"|" signoff/cell_switch.toml > "$out/cell_switch.toml"
+if signoff run "$out/cell_switch.toml" --only bench --out "$out/out" > "$out/signoff.log" 2>&1; then
+  echo "eco bench case: bench passed on the frozen rtl, a failure was expected"
+  exit 1
+fi
+grep -E '^(PASS|FAIL) ' "$out/signoff.log"
+
+# Expect the failure on the new check
+if grep -q "$check" "$out"/out/bench/run.*.log; then
+  echo "eco bench case: bench failed as expected, on the new check"
+  grep -h -e "$check" -e "^BENCH" "$out"/out/bench/run.*.log
+  exit 0
+fi
+echo "eco bench case: bench failed, but not on the new check, see $out/out/bench"
+grep -h -m 5 "ERROR" "$out"/out/bench/run.*.log
+exit 1
