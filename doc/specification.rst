@@ -860,9 +860,11 @@ gets a new next state.
    * - Nets rerouted
      - the nets that the new cells drive (at most 272), the nets that they
        read, at most six a register (clear decode, event, count bit, full
-       flag, reset and increment, 408), and the nets that lose a pin when
-       a gate is removed (at most two a removed gate, 272)
-     - at most 952
+       flag, reset and increment, 408), the nets that lose a pin when a gate
+       is removed (at most two a removed gate, 272), and the held nets with
+       M1 or M2 wiring over a new cell, which are routed again so that the new
+       pins can be reached (at most eight M2 tracks over a cell row, 2,176)
+     - at most 3,128
 
 The stage has four steps, each a make target on release 1.1's build.
 
