@@ -491,6 +491,9 @@ $(STAMPS)/eco_synth: $(STAMPS)/eco_source $(STAMPS)/synth
 	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
 	touch $@
 
+.PHONY: eco-synth
+eco-synth: $(STAMPS)/eco_synth
+
 # Netlist patch: changed registers, the cells of their new cones, and the gates left dead
 ECO_LIBERTY = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(SOURCE)/flow/config.mk \
   WORK_HOME=$(WORK) print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')
@@ -630,34 +633,15 @@ check-eco-targets: $(STAMPS)/eco_finish
 	scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
 
 # Sign-off: the command in full on release 1.1 and on the ECO, with the project's own checks on both databases
-# Every step runs, and the target fails at the end if any of them failed. The own checks write their output to
-# $(BUILD)/own_checks.log while the two sign-off runs share the cores.
-OWN_CHECKS := check-eco-routed-cases check-mutant-proofs check-floorplan check-floorplan-cases check-scan check-xcheck \
-  check-simulation-cases check-views check-targets check-targets-cases
-ECO_OWN_CHECKS := check-eco-cases check-eco-route-cases check-eco-bench-case check-eco-views check-eco-scan check-eco-xcheck check-eco-targets
+# scripts/signoff_all.sh builds the flow stage by stage and starts each check as soon as the stage that it reads is
+# built, so that release 1.1's sign-off and own checks share the cores with the ECO stage. Every step runs, and the
+# target fails at the end if any of them failed. Logs: $(BUILD)/signoff_<configuration>.log and
+# $(BUILD)/signoff_logs/<target>.log.
 SIGNOFF_CONFIGS := cell_switch cell_switch_eco
 
 .PHONY: signoff
-signoff: views eco-views
-	@failed=""; \
-	( for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RESULTS)/3_place.odb || echo "own check failed: $$check"; \
-	  done ) > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
-	pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --record \
-	    --out $(BUILD)/signoff/$$config > $(BUILD)/signoff_$$config.log 2>&1 & \
-	  pids="$$pids $$!:$$config"; \
-	done; \
-	for entry in $$pids; do \
-	  wait $${entry%%:*} || failed="$$failed signoff:$${entry#*:}"; \
-	  echo "== signoff of $${entry#*:}"; tail -40 $(BUILD)/signoff_$${entry#*:}.log; \
-	done; \
-	wait $$own || failed="$$failed own-checks"; \
-	cat $(BUILD)/own_checks.log; \
-	failed="$$failed $$(sed -n 's/^own check failed: //p' $(BUILD)/own_checks.log | tr '\n' ' ')"; \
-	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+signoff:
+	@SIGNOFF='$(SIGNOFF)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' scripts/signoff_all.sh $(BUILD)
 
 # Release bars on both configurations, after make signoff
 .PHONY: release
