@@ -603,7 +603,7 @@ check-eco-route-cases: $(STAMPS)/eco_route
 # The bench of the patch must fail on release 1.1's RTL, on its check of an event in a clearing write's cycle.
 .PHONY: check-eco-bench-case
 check-eco-bench-case: $(STAMPS)/eco_source
-	scripts/eco_bench_case.sh $(BUILD)/cases/eco_bench
+	scripts/eco_bench_case.sh build/cases/eco_bench
 
 # Hand-off views of the ECO database
 ECO_HANDOFF := $(ECO)/handoff

@@ -240,6 +240,30 @@ def cone_cells(netlist, bit, stop):
     return cells
 
 
+def cone_depths(netlist, bit):
+    # Nets of a next-state cone with their depth in cells from the register, breadth first
+    depth = {}
+    level = [bit]
+    current_depth = 0
+    while level:
+        following = []
+        for current in level:
+            if isinstance(current, str) or current in depth:
+                continue
+            depth[current] = current_depth
+            if current not in netlist.driver:
+                continue
+            name, _ = netlist.driver[current]
+            if netlist.is_flop(name) or netlist.cells[name]["type"] not in netlist.library:
+                continue
+            for pin, bits in netlist.cells[name]["connections"].items():
+                if netlist.direction(netlist.cells[name]["type"], pin, netlist.cells[name]) == "input":
+                    following.extend(bits)
+        level = following
+        current_depth += 1
+    return depth
+
+
 def changed_scopes(base_verilog, new_verilog):
     # Compare without attributes, which carry the source paths
     def modules(path):
@@ -270,6 +294,7 @@ def main():
     parser.add_argument("--words", type=int, default=8192)
     parser.add_argument("--min-ones", type=int, default=8)
     parser.add_argument("--invert-cell", default="", help="inverter for nets whose complement the database has")
+    parser.add_argument("--max-new-loads", type=int, default=8, help="new loads that one database net may take")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -340,10 +365,41 @@ def main():
     realized = {}
     reused = set()
 
-    # Prefer a net that a logic gate drives over one behind a buffer or delay cell
+    # Choose among equal nets by where their loads are
+    # Equal nets include every copy of a buffered tree, and its root (the core reset, say) is far from the register
+    # and on the critical path of other loads. Tiers: 0, the register's own old cone; 1, the old cones of the other
+    # bits of the same register vector; 2, a net driven in the register's scope or loading a cell there; 3, any
+    # other. Within tiers 0 and 1 the net nearest the register in the cone is taken, so that of a buffered tree the
+    # copy that already serves the register wins over the root; then the net with the fewest loads. Where the
+    # complement of a value ranks better, in tier 0 or 1, an inverter on it is added, shared by the registers that
+    # use it.
+    local_bits = {}
+    sibling_bits = {}
+    users = {}
+    inverters = {}
+    added_loads = {}
+
+    def tier(bit):
+        if bit in local_bits:
+            return 0
+        if bit in sibling_bits:
+            return 1
+        scope = prefix[0] + "/"
+        if bit in database.driver and database.driver[bit][0].startswith(scope):
+            return 2
+        if any(load[0].startswith(scope) for load in database.loads.get(bit, [])):
+            return 2
+        return 3
+
     def preference(bit):
-        cell_type = database.cells[database.driver[bit][0]]["type"] if bit in database.driver else ""
-        return (cell_type.startswith(("BUF", "HB")), database.bit_name[bit])
+        rank = tier(bit)
+        depth = local_bits[bit] if rank == 0 else sibling_bits[bit] if rank == 1 else 0
+        return (rank, depth, len(database.loads.get(bit, [])), database.bit_name[bit])
+
+    def reuse(name):
+        reused.add(name)
+        added_loads[name] = added_loads.get(name, 0) + 1
+        users.setdefault(name, []).append(current[0])
 
     def realize(bit):
         if isinstance(bit, str):
@@ -352,16 +408,30 @@ def main():
             return realized[bit]
         value = new_sim.value(bit)
         matches = by_value.get(value.tobytes())
-        if matches:
-            target = database.bit_name[min(matches, key=preference)]
+        complements = by_value.get((~value).tobytes(), [])
+        best = min(matches, key=preference) if matches else None
+        best_complement = min(complements, key=preference) if complements else None
+        if best_complement is not None and args.invert_cell and tier(best_complement) <= 1 and \
+                (best is None or preference(best_complement) < preference(best)):
+            source = database.bit_name[best_complement]
+            if source not in inverters:
+                reuse(source)
+                net_name = f"{prefix[0]}/eco_net_{len(added_nets)}"
+                added_nets[("inverted", source)] = net_name
+                added_cells.append((f"{prefix[0]}/eco_cell_{len(added_cells)}", args.invert_cell, "inverter",
+                                    {"A": source, "Y": net_name}))
+                inverters[source] = net_name
+            realized[bit] = ("new", inverters[source])
+            return realized[bit]
+        if best is not None:
+            target = database.bit_name[best]
             realized[bit] = ("net", target)
-            reused.add(target)
+            reuse(target)
             return realized[bit]
         # Invert an existing net where only the complement exists
-        matches = by_value.get((~value).tobytes())
-        if matches and args.invert_cell:
-            source = database.bit_name[min(matches, key=preference)]
-            reused.add(source)
+        if best_complement is not None and args.invert_cell:
+            source = database.bit_name[best_complement]
+            reuse(source)
             net_name = f"{prefix[0]}/eco_net_{len(added_nets)}"
             added_nets[bit] = net_name
             realized[bit] = ("new", net_name)
@@ -391,12 +461,41 @@ def main():
         return realized[bit]
 
     # Name new cells and nets in the scope of the register that they serve
+    # Each register's cone is copied on its own, so that no new cell or reused net serves registers far apart.
+    stems = {}
+    for flop in database_flops:
+        stems.setdefault(re.sub(r"\[\d+\]$", "", flop), []).append(flop)
     reconnect = []
     prefix = [""]
+    current = [""]
     for flop in changed:
         prefix[0] = database_flops[flop].rsplit("/", 1)[0] if "/" in database_flops[flop] else "eco"
+        current[0] = flop
+        realized.clear()
+        local_bits.clear()
+        local_bits.update(cone_depths(database, d_bit(database, database_flops[flop])))
+        sibling_bits.clear()
+        for sibling in stems[re.sub(r"\[\d+\]$", "", flop)]:
+            if sibling != flop and d_bit(database, database_flops[sibling]) is not None:
+                for bit, depth in cone_depths(database, d_bit(database, database_flops[sibling])).items():
+                    sibling_bits[bit] = min(depth, sibling_bits.get(bit, depth))
         target = realize(d_bit(new, new_flops[flop]))
         reconnect.append((database_flops[flop], "D", target[1]))
+
+    # No database net may take many new loads: that is a distant or shared net, such as a reset root, whose delay
+    # the new loads would change on paths that the patch does not touch
+    database_bits = {name: bit for bit, name in database.bit_name.items()}
+    heaviest = sorted(added_loads.items(), key=lambda item: (-item[1], item[0]))
+    for name, count in heaviest[:5]:
+        log(f"  reused net {name}: {count} new loads, {len(database.loads.get(database_bits[name], []))} before, "
+            f"for {', '.join(sorted(users[name])[:3])} ...")
+    # A net may take twice as many new loads as it had before, or up to --max-new-loads where it had fewer
+    def limit(name):
+        return max(args.max_new_loads, 2 * len(database.loads.get(database_bits[name], [])))
+    over = [(name, count) for name, count in heaviest if count > limit(name)]
+    if over:
+        fail(f"{len(over)} database nets take more than twice their loads as new loads, or more than {args.max_new_loads}; "
+             f"the first {over[0][0]} with {over[0][1]}")
 
     # Remove the gates that no longer drive anything
     moved_loads = {(database_flops[flop], "D") for flop in changed}
