@@ -629,8 +629,9 @@ check-eco-scan: $(STAMPS)/eco_finish
 check-eco-xcheck: $(STAMPS)/eco_finish
 	XCHECK_DATABASE=$(ECO_RESULTS)/6_final.odb XCHECK_WORK=$(ECO)/xcheck $(XCHECK)
 
+# The ECO keeps release 1.1's floorplan, so the start utilization is measured on release 1.1's synthesized database.
 check-eco-targets: $(STAMPS)/eco_finish
-	scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
+	TARGET_SYNTH_DATABASE=$(RESULTS)/1_synth.odb scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
 
 # Sign-off: the command in full on release 1.1 and on the ECO, with the project's own checks on both databases
 # scripts/signoff_all.sh builds the flow stage by stage and starts each check as soon as the stage that it reads is
