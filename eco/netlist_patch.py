@@ -145,9 +145,16 @@ class Simulator:
         self.zeros = np.zeros(words, dtype=np.uint64)
 
     def random(self, key):
+        # A third of the words is uniform, a third has each bit at 1 with probability 7/8 and a third with 1/8, so
+        # that rare conditions of wide terms (a counter at all ones, say) occur too
         seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
-        return np.random.Generator(np.random.PCG64(seed)).integers(0, 2**64, self.words, dtype=np.uint64,
-                                                                   endpoint=False)
+        draws = np.random.Generator(np.random.PCG64(seed)).integers(0, 2**64, (3, self.words), dtype=np.uint64,
+                                                                    endpoint=False)
+        third = self.words // 3
+        value = draws[0].copy()
+        value[third:2 * third] |= draws[1][third:2 * third] | draws[2][third:2 * third]
+        value[2 * third:] &= draws[1][2 * third:] & draws[2][2 * third:]
+        return value
 
     def function(self, cell_type, pin):
         key = (cell_type, pin)
@@ -342,7 +349,7 @@ def main():
         if not np.array_equal(old_value, new_value):
             changed.append(flop)
     log(f"registers whose next state changed: {len(changed)} of {len(suspects)} compared "
-        f"over {args.words * 64} random states")
+        f"over {args.words * 64} random states, a third uniform and a third each biased to 1 and to 0")
     if not changed:
         fail("no register's next state changed")
 
@@ -496,6 +503,32 @@ def main():
     if over:
         fail(f"{len(over)} database nets take more than twice their loads as new loads, or more than {args.max_new_loads}; "
              f"the first {over[0][0]} with {over[0][1]}")
+
+    # Simulate the edited database: every changed register's new next state must equal the patched netlist's
+    driver_of = {}
+    for cell_name, cell_type, _, connections in added_cells:
+        outputs = [pin for pin in connections if library[cell_type]["pins"][pin][0] == "output"]
+        for pin in outputs:
+            driver_of[connections[pin]] = (cell_type, pin, connections)
+    edited = {}
+
+    def edited_value(net):
+        if net in edited:
+            return edited[net]
+        if net in driver_of:
+            cell_type, pin, connections = driver_of[net]
+            inputs = {p: edited_value(n) for p, n in connections.items() if library[cell_type]["pins"][p][0] == "input"}
+            edited[net] = new_sim.function(cell_type, pin)(inputs, new_sim.ones, new_sim.zeros)
+        else:
+            edited[net] = database_sim.value(database_bits[net])
+        return edited[net]
+
+    wrong = [flop for (instance, _, net), flop in zip(reconnect, changed)
+             if not np.array_equal(edited_value(net), new_sim.value(d_bit(new, new_flops[flop])))]
+    if wrong:
+        fail(f"{len(wrong)} registers of the edited database differ from the patched netlist: {', '.join(wrong[:4])}")
+    log(f"edited database: the {len(changed)} changed registers equal the patched netlist over {args.words * 64} "
+        f"random states")
 
     # Remove the gates that no longer drive anything
     moved_loads = {(database_flops[flop], "D") for flop in changed}
