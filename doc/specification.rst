@@ -873,10 +873,19 @@ The stage has four steps, each a make target on release 1.1's build.
    module, and for every register whose next-state cone reaches a changed
    module it simulates the next state in the final database and in the new
    netlist from the same 524,288 random states (registers are matched by
-   name). A register whose next state differs is changed. Its cone is copied
-   from the new netlist down to nets that the database already carries,
-   found by the same simulation (an inverter is added where only the
-   complement exists, and buffers are skipped). Gates of the database that
+   name; a third of the states is uniform, a third has every register,
+   port and macro output at 1 with probability 7/8 and a third at 1/8, so
+   that a counter at all ones or a rare event occurs). A register whose
+   next state differs is changed. Its cone is copied on its own from the new
+   netlist down to nets that the database already carries, found by the
+   same simulation (buffers are skipped). Of equal nets the patch takes the
+   one nearest the register in its old cone, then in the old cones of the
+   other bits of the same register vector, then one in the register's
+   module, then any; where the complement ranks better in the first two, it
+   adds an inverter on it, shared by the registers that use it. It fails
+   where a database net would take more than twice its loads as new loads
+   (eight at least), and where its edited database, simulated again, differs
+   from the new netlist for any changed register. Gates of the database that
    then drive nothing are removed. Nothing computes the patch but this
    comparison, and the equiv check of sign-off proves the result against
    the new netlist.
@@ -916,6 +925,19 @@ On run 14's database the comparison found exactly the 68 registers. Its edits
 add 237 cells and remove 132, and 628 nets have a changed pin. After
 placement, with placement parasitics, the 68 registers had at least 99 ps of
 setup slack at SS and 21.7 ps of hold slack at FF.
+
+Three runs have corrected the stage (runs 15 to 17 in the run records).
+Taking the equal net with the fewest loads loaded the root of the core
+reset's buffer tree 62 times and cost 106 ps on the reset path to lane 0's
+TX output stage (run 16); the nearest copy in the register's own cone is
+now taken. With uniform states alone, the patch took for two registers
+nets that differ from the new netlist's only in rare states, and sign-off's
+equiv found them (run 17); the biased states and the second simulation were
+added for that. The derivation above missed the inverters that take the
+core reset's complement from a register's own cone, up to one a register:
+run 17 added 287 cells against the bound of 272, and the stage as changed
+adds 292 on the same database. The bound and the goal stay as derived
+before the run, and the miss is open in signoff/pending.
 
 
 Power

@@ -141,6 +141,36 @@ read.
      - 0, LVS clean
      - 74,833 cells, 11,354 um2, 55.5% utilization; clk_core insertion 328.5 ps, skew 64.7 ps
 
+   * - 15, ECO trial on run 14's database
+     - f733899's ECO stage, before the pin-access step
+     - placed and routed ECO, frozen check
+     - pre-route: +99 ps setup, +21.7 ps hold on the 68 registers
+     - not run
+     - not run
+     - 0 after rerouting the held nets over new cells
+     - not run
+     - 237 cells added, 132 removed, 993 nets routed
+
+   * - 16, make signoff of 8523f4b on run 14's build
+     - the ECO stage
+     - ECO through its timing check
+     - -98.2 (reset root to TX pin, SS)
+     - not read
+     - +3.7 at SS
+     - 0
+     - not run
+     - the patch loaded the core reset's root 62 times
+
+   * - 17, make signoff from an empty build, release 1.1 and the ECO
+     - cd96d65 flow, 14d7b2c ECO stage
+     - every stage, both sign-offs with --release, own checks
+     - base +3.7, SIGNOFF PASS; ECO +3.7, SIGNOFF FAIL (equiv, rtl, drc, goals)
+     - 0
+     - +4.0 at FF (both)
+     - 0
+     - base 0; ECO 11 well-width markers
+     - ECO: 287 cells added, 129 removed, 1,071 nets routed; bench 22.9 s
+
 The records below give the cause and the fix of each.
 
 .. toctree::
@@ -156,3 +186,6 @@ The records below give the cause and the fix of each.
    run12_signoff
    run13_clock_tree_trial
    run14_signoff
+   run15_eco_trial
+   run16_eco_reset_tap
+   run17_signoff

@@ -25,15 +25,22 @@ signed off.
 Run 14 differs from run 12 (release 1.0) in one change to the clock-tree step: the TX lane roots hang
 on a branch of their own, so the tree builder no longer puts every register behind an extra buffer
 (run 13 found it; Clock insertion in the specification). The clk_core insertion went from 351.6 ps
-to 328.5 ps at SS and the skew from 77.0 ps to 64.7 ps. Two rows stay in `signoff/pending`:
-`placed_cells` records the cell count, which is over the plan, and `bench_time` the bench's 42.6 s
-in sign-off on a loaded machine, over its 40 s budget. Neither is a check of `signoff` or a target
-of `make signoff`.
+to 328.5 ps at SS and the skew from 77.0 ps to 64.7 ps. Run 17, a `make signoff` from an empty
+build on this machine, rebuilt release 1.1 with the same sign-off figures to the last digit, and
+its `signoff run --release` gave SIGNOFF PASS (29 passed). The `placed_cells` row of
+`signoff/pending` records the cell count, which is over the plan; it is not a check of `signoff`.
+
+Release 1.2, in progress: an ECO on release 1.1's routed database makes an event in the cycle of a
+clearing write count (Cell switch interface, Counters; Functional ECO of release 1.2 in the
+specification). In run 17 the ECO met timing with release 1.1's slacks and kept the frozen pins,
+outline, clock tree and placement, but its sign-off gave **SIGNOFF FAIL** on equiv and rtl (2 of
+68 patched registers wrong), drc (11 well-width markers) and the goal on cells added (287 against
+272); each is a row of `signoff/pending` with its cause. Release 1.2 is not signed off.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | cycles per cell, worst output, sustained workload | at most 8 | 8 | signoff bench, run 14 |
-| bench runs | 12 at most, under 40 s together | 9 runs, all pass; 42.6 s in sign-off with twelve sign-off jobs and the own checks on the machine (over the 40 s) | signoff bench, run 14 |
+| bench runs | 12 at most, under 40 s together | 9 runs, all pass; 22.9 s in sign-off beside the ECO's route and the own checks (run 14: 42.6 s with twelve sign-off jobs) | signoff bench, run 17 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20; the two survivors are proved equivalent by `make check-mutant-proofs` | signoff mutants, run 14 |
 | coverage of lines and branches | 90% | 99.6% and 99.2% | signoff coverage, run 14 |
 | gate-level simulation | every run on both netlists | 18 of 18 pass | signoff gatesim, run 14 |
@@ -60,16 +67,16 @@ What is open is listed in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.1 is the commit tagged v1.1. It holds the flow of 9756fe9 (no input of a flow stage or
-of the views changed after that commit; `scripts/layout_picture.tcl` now also highlights the TX
-branch nets, and `scripts/trial_eco_incremental.tcl` is a trial outside the flow) with the
-documents, the per-lane margin table and the hand-off figures filled in from run 14. Its figures are
-those of run 14 above: SIGNOFF PASS, and every own check of `make signoff` passes. The two rows of
-`signoff/pending` are the project's own records, not checks of `signoff`: the cell count (74,833
-against about 50,000 planned) and the bench's time in sign-off (42.6 s against 40 s).
-`signoff run signoff/cell_switch.toml --release` was not run for this release.
+Release 1.1 is commit c1b15e3 (a tag v1.1 was made on a development machine and is not in the
+repository). It holds the flow of 9756fe9 (no input of a flow stage or of the views changed after
+that commit) with the documents, the per-lane margin table and the hand-off figures filled in from
+run 14. Its figures are those of run 14 above: SIGNOFF PASS, and every own check of `make signoff`
+passes. `signoff run signoff/cell_switch.toml --release` was first run in run 17, on the same
+flow rebuilt from an empty build: SIGNOFF PASS (29 passed).
 
-Release 1.0 (tag v1.0) is run 12's, which missed the clk_core insertion by 1.6 ps.
+Release 1.0 is run 12's, commit 97685fd, which missed the clk_core insertion by 1.6 ps.
+
+Release 1.2 is not yet made: see State above and `runs/run17_signoff.rst`.
 
 ## RTL freeze
 
@@ -108,13 +115,16 @@ database and on its bad cases, and `signoff run --early` on the placed database.
 
     make signoff
 
-It builds every stage to GDS and the hand-off views, and runs `signoff run signoff/cell_switch.toml`
-in full with `--record` (so `runs/signoff.csv` takes the run's figures) with the project's own
-checks on the final database beside it (their output goes to `build/own_checks.log`). In run 14, with
-12 threads for the flow on an otherwise idle machine, synthesis to the clock tree took 43 minutes,
-global route with the shift-mode session 16 minutes, detailed routing 1 hour 32 minutes, the routed
-ECO 47 minutes, fill and GDS 9 minutes, the views 9 minutes, and sign-off 35 minutes with twelve
-jobs, with the own checks beside it until 22:10, 5 hours 3 minutes in all. Start it on an empty `build/`, for example `make signoff NUM_CORES=12 SIGNOFF_JOBS=12`.
+It builds release 1.1 through every stage to GDS and the hand-off views, applies the ECO of release
+1.2 to its final database, and runs `signoff run` on both configurations (`signoff/cell_switch.toml`
+and `signoff/cell_switch_eco.toml`) with `--record`, then with `--release`, with the project's own
+checks on both databases (`scripts/signoff_all.sh`; logs in `build/signoff_*.log` and
+`build/signoff_logs/`). Each check starts as soon as the stage that it reads is built, so release
+1.1's sign-off and own checks share the cores with the ECO stage. In run 17, with 12 threads for the
+flow, it took 3 hours 38 minutes from an empty build: release 1.1's views at 1 hour 44 minutes, the
+ECO's at 2 hours 32 minutes. A release verdict is printed, not judged: the bars fail while anything
+is open in `signoff/pending`. Start it on an empty `build/`, for example
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=6`.
 The detailed router's result depends on the thread count: runs 9 to 12 used 8 threads, run 14
 used 12, and a run repeats only at its own count.
 
