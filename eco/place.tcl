@@ -109,8 +109,15 @@ foreach edit $reconnections {
 }
 
 # Remove the dead gates and the nets left without pins
+# Each removed gate's footprint is kept, so that what the new cells leave of it gets fill cells of the gate's
+# threshold voltage: an empty site there can leave a lone filler of another threshold voltage narrower than the
+# implant's minimum width.
+set removed_sites {}
 foreach name $removals {
-  odb::dbInst_destroy [find_inst $name]
+  set inst [find_inst $name]
+  set box [$inst getBBox]
+  lappend removed_sites [list [$box xMin] [$box xMax] [$box yMin] [$inst getOrient] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
 }
 set route_nets {}
 foreach name [lsort [dict keys $touched]] {
@@ -222,9 +229,21 @@ foreach filler $fillers {
   incr restored
 }
 puts "ECO: restored $restored of [llength $fillers] filler cells"
+foreach site $removed_sites {
+  lassign $site x right y orient master_name
+  set spans {}
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+        lappend spans $span
+      }
+    }
+  }
+  lappend gaps [list $x $right $y $orient $master_name $spans]
+}
 
-# Fill what the new cells left of each displaced filler
-# Each gap gets the platform's fill cells of the displaced cell's threshold voltage, widest first.
+# Fill what the new cells left of each displaced filler and each removed gate
+# Each gap gets the platform's fill cells of the displaced or removed cell's threshold voltage, widest first.
 set fill_masters [dict create]
 foreach master_name $::env(FILL_CELLS) {
   set master [$db findMaster $master_name]
@@ -276,7 +295,7 @@ foreach gap $gaps {
     }
   }
 }
-puts "ECO: [llength $gaps] filler cells displaced, $added filler cells added in their gaps"
+puts "ECO: [expr {[llength $gaps] - [llength $removed_sites]}] filler cells displaced and [llength $removed_sites] gates removed, $added filler cells added in their gaps"
 global_connect
 check_placement -verbose
 
