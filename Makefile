@@ -616,6 +616,16 @@ $(STAMPS)/eco_views: VIEW_WORK = $(ECO)/views
 $(STAMPS)/eco_views: $(STAMPS)/eco_finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	$(write_views)
 
+# Layout picture of the ECO database, with the cells that the ECO added highlighted
+.PHONY: eco-picture
+eco-picture: $(STAMPS)/eco_finish
+	@rm -f $(ECO)/layout.png
+	PICTURE_DATABASE=$(ECO_RESULTS)/6_final.odb PICTURE_OUTPUT=$(ECO)/layout.png PICTURE_CELLS='*eco_cell_*' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -5 $(ECO)/picture.log; exit 1; }
+	@grep '^picture: highlighted' $(ECO)/picture.log || { grep '^picture:' $(ECO)/picture.log; echo "eco-picture: no cell highlighted"; exit 1; }
+	@test -s $(ECO)/layout.png || { echo "eco-picture: no image written"; exit 1; }
+
 # Own checks on the ECO database
 .PHONY: check-eco-views check-eco-scan check-eco-xcheck check-eco-targets
 check-eco-views: $(STAMPS)/eco_views

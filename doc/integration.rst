@@ -10,9 +10,109 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-Every figure below comes from run 14, one ``make signoff`` of commit 9756fe9
-from an empty build, unless another run is named. This is release 1.1.
-What is still open is listed at the end, with its figure.
+These notes are for release 1.2. Release 1.2 is release 1.1 with one
+functional ECO on its final routed database; the section Release 1.2 below
+says what changed. Every figure in the other sections comes from run 14, one
+``make signoff`` of commit 9756fe9 from an empty build (release 1.1), unless
+another run is named; run 19 rebuilt release 1.1 with the same figures, and
+where release 1.2's figure differs, the section Release 1.2 gives it. What is
+still open is listed at the end, with its figure.
+
+
+Release 1.2
+===========
+
+Release 1.2 changes one behaviour: an event in the cycle of a counter's
+clearing write is counted, so the counter reads 1 after the write instead of 0
+(Cell switch interface, Counters, which also gives the counters whose event and
+clear cannot meet in one cycle, with the reason). It applies to every RC
+counter. A clearing write without an event still gives 0, and saturation at
+0xFFFF is unchanged. Software that reads and clears the error counters while
+traffic runs no longer loses the event of the clearing cycle. Every figure of
+this section comes from run 19, one ``make signoff`` of commit ef76c40 from
+an empty build, which signed off both releases (SIGNOFF PASS on each).
+
+Ports and registers
+-------------------
+
+No port changed: the 856 signal pins keep their names, directions, layers,
+shapes and places (sign-off's frozen items pins and pin order, and the
+abstract, which is the same file as release 1.1's). No register address, field
+or access type changed; only the value that an RC counter holds after a
+clearing write in the cycle of its event.
+
+What the change is in the layout
+--------------------------------
+
+The ECO changed the next state of bit 0 of 68 counter registers in the
+register port. It added 292 cells and removed 130, all in the register port's
+area (the layout picture of run 19), moved and resized none, and routed 1,100
+nets again (1,219 nets with a changed or rerouted wire in sign-off's count),
+holding every other wire. 24 of the rerouted nets are leaf nets of the
+clk_core tree that ran on M1 or M2 over a new cell. The tree's cells and
+connections are those of release 1.1.
+
+.. list-table:: Figures that moved, release 1.1 (run 14) and release 1.2 (run 19)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - clk_core insertion at SS, latest sink
+     - 328.5 ps
+     - 330.5 ps
+   * - mean clk_core arrival at the registers, SS (sign-off)
+     - 292.0 ps
+     - 294.0 ps
+   * - clk_core skew at SS
+     - 64.7 ps
+     - 64.7 ps
+   * - worst setup and hold slack, SS; hold, FF
+     - +3.7, +3.7; +4.0 ps
+     - +3.7, +3.7; +4.1 ps
+   * - lane 4 RX setup slack at FF (lane margin table)
+     - 114.3 ps
+     - 114.2 ps
+   * - standard cells placed, cell area
+     - 74,833, 11,354 µm²
+     - 74,995, 11,366 µm²
+   * - power at SS, workload (estimate)
+     - 119.0 mW
+     - 119.0 mW
+
+Every other figure of these notes, and every other value of the per-lane margin
+table, is the same in both releases.
+
+Hand-off views
+--------------
+
+All views are written again from the ECO database. Compared file by file with
+release 1.1's views of run 19:
+
+- cell_switch.lef is the same file.
+- cell_switch.gds, cell_switch.v and cell_switch.spef differ, by the ECO's
+  cells and wires.
+- cell_switch_func.sdc and cell_switch_shift.sdc differ only in the register
+  that -reference_pin names for the port budgets (the clk_core sink whose
+  arrival is nearest the mean; u_crossbar/out_data[565] in place of
+  u_circuit_table/table_bits[2360]). Every delay value is the same.
+- The timing models differ. With clk_core about 2 ps later at the registers,
+  clock-to-output arcs are about 2 ps longer and input setup arcs about 2 ps
+  shorter (at most 6.6 ps on any arc of the functional models, on scan_in[26]).
+  In the shift-mode models, where core_rst_n reaches the registers directly,
+  its setup arc at SS is 503.9 ps against 483.7 ps (TT: 17.8 ps longer),
+  because the ECO's cells add loads to the core reset's nets. Time your level
+  with the release 1.2 models.
+
+Spare cells
+-----------
+
+Release 1.1 was built without spare cells, so this ECO placed new cells and
+changed the base layers as well as the metal: every mask of the block changed.
+A later ECO can be metal-only only if spare cells, with their inputs tied, are
+designed into a new base; until then each change needs a new set of base
+masks.
 
 
 Outline and pins
@@ -207,7 +307,11 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-In run 14 every lane meets both targets at SS and FF. The RX skew is +2.4 to
+The table is release 1.2's, from run 19. Release 1.1's (run 14, and run 19's
+rebuild of it) differs in one value only: lane 4's RX setup slack at FF is
+114.3 ps there.
+
+In run 14 and in both releases of run 19, every lane meets both targets at SS and FF. The RX skew is +2.4 to
 +28.4 ps at SS and -10.5 to +6.1 ps at FF, and the TX skew -48.3 to +26.3 ps
 at SS and -26.4 to +15.3 ps at FF. RX setup slack is 76.2 to 84.4 ps and hold
 slack 130.0 to 139.5 ps at SS. Sign-off's own window for the TX pins, ±60 ps
@@ -383,7 +487,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. On run 14 the views passed all 55 checks. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 14 the views passed all 55 checks, and in run 19 those of both releases did. The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -422,7 +526,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 14, each with its figure.
+These items are open in run 19, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +535,12 @@ These items are open in run 14, each with its figure.
    * - item
      - figure
    * - placed cells
-     - 74,833 standard cells against about 50,000 planned, in the planned
-       outline at 55.5% utilization
-   * - bench run time
-     - the testbench's nine runs took 42.6 s together in sign-off on a loaded
-       machine, against a budget of 40 s. This concerns the project's own
-       verification time, not the block.
+     - 74,995 standard cells in release 1.2 (74,833 in release 1.1) against
+       about 50,000 planned, in the planned outline at 55.5% utilization
    * - macro views
      - the SRAM and register-file views are typical-only, so every figure at
        SS and FF that passes through a macro, and the power, is an estimate
+
+The bench's run time, open in run 14 at 42.6 s against 40 s, is no longer
+open: its nine runs took 16.9 s (release 1.1) and 21.0 s (release 1.2) in
+run 19's sign-off, beside the other checks.

@@ -933,7 +933,7 @@ add 237 cells and remove 132, and 628 nets have a changed pin. After
 placement, with placement parasitics, the 68 registers had at least 99 ps of
 setup slack at SS and 21.7 ps of hold slack at FF.
 
-Three runs have corrected the stage (runs 15 to 17 in the run records).
+Four runs have corrected the stage (runs 15 to 18 in the run records).
 Taking the equal net with the fewest loads loaded the root of the core
 reset's buffer tree 62 times and cost 106 ps on the reset path to lane 0's
 TX output stage (run 16); the nearest copy in the register's own cone is
@@ -946,7 +946,16 @@ run 17 added 287 cells against its bound of 272 (four a register), and the
 stage as changed added 292 on the same database (run 18). The derivation was
 revised after run 17, before run 19, to five cells a register (340); the
 goal cells_added of the ECO configuration follows it. Run 17's miss of the
-first bound stays in its run record.
+first bound stays in its run record. Run 17's drc markers, at a one-site filler
+left alone between the empty sites of removed gates, led to the fill of those
+sites in step 2.
+
+Run 19, one make signoff from an empty build, met every bound: 68 registers
+changed, 292 cells added (at most 340) and 130 removed (at most 136), none
+moved or resized. 1,100 nets were routed, 667 with changed pins and 433 held
+nets that ran on M1 or M2 over a new cell (24 of them leaf nets of the clk_core
+tree), and sign-off counts 1,219 nets rerouted (at most 3,196). Its sign-off of
+the ECO configuration gave SIGNOFF PASS.
 
 
 Power

@@ -451,8 +451,8 @@ The five writes one edge after their events read 0 on the frozen RTL as well.
 Results
 -------
 
-The ECO has no sign-off configuration of its own yet. The patched copy was
-therefore checked with a temporary one, build/eco_function.toml, which includes
+Before the ECO had a sign-off configuration of its own, the patched copy was
+checked with a temporary one, build/eco_function.toml, which includes
 signoff/cell_switch.limits.toml, names the design build/eco/src/design.json and
 copies the macro, inserted and crossing tables of signoff/cell_switch.toml:
 
@@ -512,7 +512,12 @@ not touch that file, so the proofs of ``make check-mutant-proofs`` hold for the
 patched copy as they stand. They were not run again. No mutant of the draw fell
 in the changed lines of rtl/register_port.sv.
 
-Not run on the patched copy: the gate-level check, the lock check and every
-check after synthesis, so no netlist of release 1.2 has been simulated. The
-counting edges of the counters outside the table above come from the RTL and
+That comparison ran neither the gate-level check, the lock check nor any
+check after synthesis. The ECO's configuration, signoff/cell_switch_eco.toml,
+now runs every check of sign-off on the patched copy and the ECO database. In
+run 19 it gave: bench 9 of 9 runs (rtl_simulation_s 21.0 s), coverage 99.6%
+and 99.2%, mutants 29 of 30 and 19 of 20 (the same two survivors), gate-level
+simulation 18 of 18 on the patched synthesized netlist and on the ECO's final
+netlist, equiv 12,911 of 12,911 registers proved against the patched netlist,
+and rtl 7 of 7 items against the patched RTL. The counting edges of the counters outside the table above come from the RTL and
 are not exercised by the testbench.

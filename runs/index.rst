@@ -170,6 +170,24 @@ read.
      - 0
      - base 0; ECO 11 well-width markers
      - ECO: 287 cells added, 129 removed, 1,071 nets routed; bench 22.9 s
+   * - 18, ECO stage of 56f924f on run 17's base, unfinished
+     - cd96d65 flow, 56f924f ECO stage
+     - ECO placement to views; sign-off stopped by the end of the session
+     - ECO slack PASS (figures not kept)
+     - not kept
+     - ECO slack PASS
+     - 0
+     - not reached
+     - ECO: 292 cells added, 130 removed; equiv, frozen, lvs pass, goals fail
+   * - 19, make signoff from an empty build, releases 1.1 and 1.2
+     - ef76c40
+     - every stage, both sign-offs with --release, own checks
+     - base +3.7, SIGNOFF PASS; ECO +3.7, SIGNOFF PASS
+     - 0
+     - +3.7 at SS, +4.0 (base) and +4.1 (ECO) at FF
+     - 0
+     - 0 markers outside the stock classes, both
+     - ECO: 292 cells added, 130 removed, 1,219 nets rerouted; 74,995 cells; bench 16.9 s and 21.0 s
 
 The records below give the cause and the fix of each.
 
@@ -189,3 +207,5 @@ The records below give the cause and the fix of each.
    run15_eco_trial
    run16_eco_reset_tap
    run17_signoff
+   run18_eco_rerun
+   run19_signoff

@@ -19,7 +19,7 @@ cell_switch,wire_length_um,666016
 cell_switch-eco,bench_cycles_per_cell,8
 cell_switch-eco,bench_window_from_ns,92759.8
 cell_switch-eco,bench_window_to_ns,108177
-cell_switch-eco,cell_area_um2,11365.6
+cell_switch-eco,cell_area_um2,11365.7
 cell_switch-eco,core_area_um2,40646.7
 cell_switch-eco,die_area_um2,42512.9
 cell_switch-eco,excepted_endpoints,3092
@@ -32,4 +32,4 @@ cell_switch-eco,power_mw,118.972
 cell_switch-eco,setup_slack_ns,0.003727
 cell_switch-eco,synth_cells,72338
 cell_switch-eco,timed_endpoints,55526
-cell_switch-eco,wire_length_um,669960
+cell_switch-eco,wire_length_um,670030
