@@ -115,8 +115,16 @@ The final database of the ECO: the 292 cells that the ECO added are in yellow,
 in the register port's area in the middle of the core; macros, placed cells
 and the clock's fishbone as in run 14's picture. The target ``make
 eco-picture`` (scripts/layout_picture.tcl, with the added cells named by
-PICTURE_CELLS) was written after run 19 began; its command was run by hand on
-run 19's ECO database, and the image was reduced to 64 colours with
+PICTURE_CELLS) was written after run 19 began; its command was first run by
+hand on run 19's ECO database, and the image was reduced to 64 colours with
 ImageMagick's convert for the repository. The same command on release 1.1's
 database, which has no ECO cells, wrote no image and reported that no cell
 matches, which the target turns into a failure.
+
+``make eco-picture NUM_CORES=12`` of c4dfdc7 was then run on run 19's build.
+The ECO's source digest covers scripts/, which the picture script's change
+touched, so the target redid the whole ECO stage on run 19's release 1.1
+database (23:04 to 23:45). It gave the same counts (68 registers, 292 cells
+added, 130 removed, 750 fill cells, 1,100 nets routed with 0 violations), the
+same worst slacks at SS, TT and FF in both modes, and a picture equal byte for
+byte to the one made by hand: the ECO stage repeats at 12 threads.
