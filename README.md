@@ -73,8 +73,10 @@ both runs. What is open is listed in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.2 is the commit that records run 19 (see `runs/index.rst`); its flow, ECO stage and
-sign-off configurations are those of ef76c40, which run 19 built. Nothing at the ports changed; the
+Release 1.2 is commit c4dfdc7, which records run 19 (a tag made on a development machine would not
+reach the repository). Its flow, ECO stage and sign-off configurations are those of ef76c40, which
+run 19 built; c4dfdc7 adds the documents, the run records and the `make eco-picture` target, and
+that target's rerun of the ECO stage gave the same result (`runs/run19_signoff.rst`). Nothing at the ports changed; the
 hand-off views are rebuilt from the ECO database (the integration notes, Release 1.2, say which
 differ from release 1.1's).
 
