@@ -166,8 +166,9 @@ its inputs changes.
 | tb/ | testbench and reference model |
 | constraints/ | `func.sdc` and `shift.sdc` |
 | flow/ | flow settings and hooks: floorplan, pins, power grid, scan, clock trees, routing, routed ECO, views |
+| eco/ | release 1.2's ECO: the RTL, model and testbench patch (`counter_clear_event.patch`), the netlist patch (`netlist_patch.py`), and the placement and route scripts of the ECO stage |
 | scripts/ | the project's own checks and measurements |
 | tests/cases/ | bad inputs that the project's own checks must reject |
-| signoff/ | sign-off configuration, the locked limits and the open items |
+| signoff/ | sign-off configurations of release 1.1 (`cell_switch.toml`) and of the ECO (`cell_switch_eco.toml`), the locked limits and the open items |
 | doc/ | specification, interface, integration notes with the per-lane margin table, verification notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
