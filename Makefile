@@ -42,7 +42,7 @@ CLOCK_PERIOD := $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' $(SDC_FILE) 2>/dev/
 YOSYS_INPUTS := rtl flow/synth.tcl
 SYNTH_INPUTS := constraints/func.sdc
 FLOORPLAN_INPUTS := flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_enable.tcl
-PLACE_INPUTS := flow/global_place.tcl flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
+PLACE_INPUTS := flow/global_place.tcl flow/spares.tcl flow/spare_plan.json flow/spare_clusters.json flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
 ROUTE_INPUTS := flow/global_route.tcl flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
 ECO_ROUTED_INPUTS := flow/eco_routed.tcl flow/eco_routed_fixes.tcl scripts/eco_routed_corner.tcl constraints/func.sdc \
@@ -264,6 +264,11 @@ define write_views
 	exit $$failed
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_OUTPUT)/cell_switch.gds
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEW_OUTPUT)/cell_switch.spef
+	@SPARES_DATABASE=$(VIEW_RESULTS)/6_final.odb SPARES_TABLE=$(VIEW_OUTPUT)/cell_switch_spares.csv \
+	  SPARES_SOURCE="the final database of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/spare_table.tcl > $(VIEW_WORK)/spares.log 2>&1 || \
+	  { tail -20 $(VIEW_WORK)/spares.log; exit 1; }
+	@grep '^spare table' $(VIEW_WORK)/spares.log
 	touch $@
 endef
 
@@ -323,6 +328,7 @@ CHECK_FLOORPLAN = CHECK_SYNTH_DATABASE=$(RESULTS)/1_synth.odb \
 .PHONY: check-floorplan
 check-floorplan: $(STAMPS)/global_place
 	CHECK_DATABASE=$(CHECK_DATABASE) $(CHECK_FLOORPLAN)
+	SPARES_DATABASE=$(CHECK_DATABASE) $(CHECK_SPARES)
 
 # Floorplan check on the bad inputs
 # Each case edits the database in memory before the checks, which must fail.
@@ -444,232 +450,81 @@ check-early: ci-flow
 
 # Continuous integration
 .PHONY: ci
-ci: check-function check-bench-cases ci-flow check-floorplan-cases check-early
+ci: check-function check-bench-cases check-bench-clear-case ci-flow check-floorplan-cases check-spares-cases check-early
 
-# Functional ECO of release 1.2
-# The patch in eco/ goes onto a copy of the sources, which is synthesized on its own. The registers whose next state
-# changed get their new cones in release 1.1's final database, placed on free sites and routed on their own, while
-# every other cell and wire stays.
-ECO := $(BUILD)/eco
-ECO_SOURCE := build/eco/src
-ECO_RESULTS := $(WORK)/results/asap7/cell_switch/eco
-ECO_LOGS := $(WORK)/logs/asap7/cell_switch/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/config.mk \
-  WORK_HOME=$(WORK) \
-  FLOW_VARIANT=eco \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ECO_SOURCE_INPUTS := eco/counter_clear_event.patch scripts/eco_source.sh design.json rtl rtl/models tb constraints flow \
-  scripts
-ECO_STAGE_INPUTS := eco/netlist_patch.py eco/place.tcl eco/route.tcl eco/route_scratch.tcl eco/route_check.tcl \
-  eco/route_wires.tcl
+# Spare cells
+# The cluster centres in flow/spare_clusters.json are generated from the floorplan by scripts/spare_plan.py. The
+# target rewrites them from the floorplan database of this build; the file is committed, and the placement stage reads
+# it.
+.PHONY: spare-plan
+spare-plan: $(STAMPS)/floorplan
+	SPARE_DATABASE=$(RESULTS)/2_floorplan.odb SPARE_GEOMETRY=$(BUILD)/spare_geometry.json \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/spare_geometry.tcl
+	python3 scripts/spare_plan.py flow/spare_plan.json $(BUILD)/spare_geometry.json flow/spare_clusters.json
 
-# Digest files of the checkout
-define checkout_digest
-$(shell mkdir -p $(DIGESTS) && \
-  find $(2) -maxdepth 1 -type f 2>&1 | LC_ALL=C sort | while read -r name; do \
-    if [ -f "$$name" ]; then sha256sum "$$name"; else echo "missing $$name"; fi; done > $(DIGESTS)/$(1).new.$$$$ && \
-  { cmp -s $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1) && rm $(DIGESTS)/$(1).new.$$$$ || mv $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1); })
-endef
+# Spare check on a database: the placed one in check-floorplan, the final one here
+CHECK_SPARES = SPARES_PLAN_DIR=$(SOURCE)/flow SPARES_CHAINS=$(RESULTS)/scan_chains.txt \
+  $(OPENROAD) -exit -no_init -no_splash scripts/check_spares.tcl
 
-$(call checkout_digest,eco_source,$(ECO_SOURCE_INPUTS))
-$(call checkout_digest,eco_stage,$(ECO_STAGE_INPUTS))
+.PHONY: check-spares
+check-spares: $(STAMPS)/finish
+	SPARES_DATABASE=$(FINAL_DATABASE) $(CHECK_SPARES)
 
-# Patched copy of the sources
-.PHONY: eco-source
-eco-source: $(STAMPS)/eco_source
+# Spare check on its bad inputs
+# Each case edits the placed database in memory before the check, which must fail on the rule that the case names in
+# its first line.
+SPARES_CASES := $(sort $(wildcard tests/cases/spares_*.tcl))
 
-$(STAMPS)/eco_source: $(DIGESTS)/eco_source
-	scripts/eco_source.sh $(ECO_SOURCE)
-	mkdir -p $(STAMPS)
-	touch $@
-
-# Synthesis of the patched RTL with the flow's own settings
-$(STAMPS)/eco_synth: $(STAMPS)/eco_source $(STAMPS)/synth
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
-	touch $@
-
-.PHONY: eco-synth
-eco-synth: $(STAMPS)/eco_synth
-
-# Netlist patch: changed registers, the cells of their new cones, and the gates left dead
-ECO_LIBERTY = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(SOURCE)/flow/config.mk \
-  WORK_HOME=$(WORK) print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')
-ECO_YOSYS_LIBERTY = $(foreach library,$(ECO_LIBERTY),read_liberty -lib -ignore_miss_dir $(library);)
-
-$(STAMPS)/eco_patch: $(STAMPS)/eco_synth $(STAMPS)/finish $(DIGESTS)/eco_stage
-	@test -n "$(ECO_LIBERTY)" || { echo "eco: the flow gave no Liberty files"; exit 1; }
-	mkdir -p $(ECO)
-	yosys -q -p "$(ECO_YOSYS_LIBERTY) read_verilog $(RESULTS)/6_final.v; hierarchy -top cell_switch; \
-	  write_json $(ECO)/database.json"
-	yosys -q -p "$(ECO_YOSYS_LIBERTY) read_verilog $(ECO_RESULTS)/1_2_yosys.v; hierarchy -top cell_switch; \
-	  setattr -mod -unset keep_hierarchy; flatten; write_json $(ECO)/patched.json"
-	python3 eco/netlist_patch.py --liberty $(ECO_LIBERTY) --base-synth $(RESULTS)/1_2_yosys.v \
-	  --new-synth $(ECO_RESULTS)/1_2_yosys.v --database $(ECO)/database.json --new $(ECO)/patched.json \
-	  --invert-cell INVx1_ASAP7_75t_L --edits $(ECO)/edits.tsv
-	touch $@
-
-# New cells on free sites beside their loads, every other cell locked
-$(STAMPS)/eco_place: $(STAMPS)/eco_patch
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=eco_1_place \
-	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO)/edits.tsv ECO_OUTPUT=$(ECO_RESULTS)/eco_1_place.odb \
-	  ECO_NETS=$(ECO)/nets.txt
-	touch $@
-
-# Route the changed nets alone, holding every other wire
-# The stage runs its sessions with four threads, since the detailed router's result depends on the count.
-$(STAMPS)/eco_route: $(STAMPS)/eco_place
-	mkdir -p $(ECO)/route
-	@echo "eco: routing the nets of $(ECO)/nets.txt, log $(ECO)/route.log"
-	@ECO_ROUTE_INPUT=$(ECO_RESULTS)/eco_1_place.odb ECO_ROUTE_NETS=$(ECO)/nets.txt \
-	  ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route.tcl > $(ECO)/route.log 2>&1 || \
-	  { grep "^eco_route" $(ECO)/route.log; tail -20 $(ECO)/route.log; exit 1; }
-	@grep "^eco_route" $(ECO)/route.log
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	touch $@
-
-# Extraction, final report and GDS, then timing at every corner in both modes
-ECO_CHECK = $(ECO_ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed_fixes.tcl NUM_CORES=2 ECO_FIX_TASK=check \
-  ECO_FIX_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FIX_INPUT=$(ECO_RESULTS)/6_final.odb ECO_FIX_OUTPUT=none
-
-$(STAMPS)/eco_finish: $(STAMPS)/eco_route
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-	@pids=""; \
-	for corner in SS TT FF; do \
-	  for mode in func shift; do \
-	    $(ECO_CHECK) ECO_FIX_CORNER=$$corner ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
-	      RUN_LOG_NAME_STEM=eco_3_check_$${corner}_$$mode > /dev/null 2>&1 & \
-	    pids="$$pids $$!:$${corner}_$$mode"; \
-	  done; \
-	done; \
-	failed=0; \
-	for entry in $$pids; do \
-	  log=$(ECO_LOGS)/eco_3_check_$${entry#*:}.log; \
-	  if wait $${entry%%:*}; then grep -h "^Worst slack" $$log; else echo "eco: check failed, see $$log"; \
-	    grep -h -e "^Worst slack" -e "^FAIL" $$log; failed=1; fi; \
+.PHONY: check-spares-cases
+check-spares-cases: $(STAMPS)/global_place
+	@mkdir -p $(BUILD)/cases
+	@failed=0; \
+	for case in $(SPARES_CASES); do \
+	  name=$$(basename $$case .tcl); log=$(BUILD)/cases/$$name.log; \
+	  rule=$$(sed -n '1s/^# expect: //p' $$case); \
+	  if [ -z "$$rule" ]; then echo "case $$name: no '# expect: RULE' line"; failed=1; continue; fi; \
+	  if SPARES_EDIT=$(CURDIR)/$$case SPARES_DATABASE=$(CHECK_DATABASE) $(CHECK_SPARES) > $$log 2>&1; then \
+	    echo "case $$name: check passed, a failure was expected"; failed=1; \
+	  elif grep -q "^FAIL spares_$$rule:" $$log && ! grep -q "^FAIL spares_unreadable" $$log; then \
+	    echo "case $$name: check failed as expected"; grep -e '^EDIT' -e '^FAIL' $$log; \
+	  else \
+	    echo "case $$name: the check did not fail on spares_$$rule, see $$log"; grep -e '^EDIT' -e '^FAIL' $$log; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/final_eco.odb
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/final_eco.gds
-	touch $@
 
-.PHONY: eco
-eco: $(STAMPS)/eco_finish
+# Layout picture of the final database with the spare cells highlighted
+.PHONY: spare-picture
+spare-picture: $(STAMPS)/finish
+	@rm -f $(VIEWS)/layout_spares.png
+	PICTURE_DATABASE=$(RESULTS)/6_final.odb PICTURE_OUTPUT=$(VIEWS)/layout_spares.png PICTURE_CELLS='spare_*' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(BUILD)/spare_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/spare_picture.log; exit 1; }
+	@grep '^picture: highlighted' $(BUILD)/spare_picture.log || { grep '^picture:' $(BUILD)/spare_picture.log; echo "spare-picture: no cell highlighted"; exit 1; }
+	@test -s $(VIEWS)/layout_spares.png || { echo "spare-picture: no image written"; exit 1; }
 
-# ECO stage on its bad input
-# A copy of the edits names a register that the database lacks, and the placement step must stop on it before any
-# edit is made.
-.PHONY: check-eco-cases
-check-eco-cases: $(STAMPS)/eco_patch
-	@mkdir -p $(BUILD)/cases
-	tests/cases/eco_register_missing.sh $(ECO)/edits.tsv $(BUILD)/cases/eco_register_missing.tsv
-	@log=$(BUILD)/cases/eco_register_missing.log; \
-	if $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/place.tcl RUN_LOG_NAME_STEM=eco_case_register_missing \
-	    ECO_INPUT=$(RESULTS)/6_final.odb ECO_EDITS=$(BUILD)/cases/eco_register_missing.tsv \
-	    ECO_OUTPUT=$(BUILD)/cases/eco_register_missing.odb ECO_NETS=$(BUILD)/cases/eco_register_missing.txt \
-	    > $$log 2>&1; then \
-	  echo "case eco_register_missing: the stage passed, a failure was expected"; exit 1; \
-	elif grep -q "the database has no instance .*_missing" $$log && [ ! -e $(BUILD)/cases/eco_register_missing.odb ]; then \
-	  echo "case eco_register_missing: the stage failed as expected"; grep -h -m 1 "has no instance" $$log; \
-	else \
-	  echo "case eco_register_missing: the stage failed, but not on the missing register, see $$log"; exit 1; \
-	fi
+# Bench on the RTL before the counter-clear change
+# A copy of the sources with tests/cases/counter_clear_wins.patch, which puts back release 1.1's clearing write, must
+# fail the bench's check of an event in a clearing write's cycle. scripts/eco_source.sh makes the patched copy; it is
+# also the first step of a functional ECO.
+.PHONY: check-bench-clear-case
+check-bench-clear-case:
+	scripts/bench_clear_case.sh build/cases/bench_clear
 
-# ECO route check on its bad input
-# One held wire of the routed database is moved by 9 nm in memory, and the check must name it.
-.PHONY: check-eco-route-cases
-check-eco-route-cases: $(STAMPS)/eco_route
-	@mkdir -p $(BUILD)/cases
-	@log=$(BUILD)/cases/eco_route_held_moved.log; \
-	if ECO_ROUTE_CHECK=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
-	    ECO_ROUTE_EDIT=$(CURDIR)/tests/cases/eco_route_held_moved.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route_check.tcl > $$log 2>&1; then \
-	  echo "case eco_route_held_moved: check passed, a failure was expected"; exit 1; \
-	elif grep -q "^EDIT: held net" $$log && grep -q "held nets changed" $$log; then \
-	  echo "case eco_route_held_moved: check failed as expected"; grep -h -e "^EDIT" -e "held nets changed" $$log; \
-	else \
-	  echo "case eco_route_held_moved: the check did not fail on the moved wire, see $$log"; exit 1; \
-	fi
-
-# Patched bench on the frozen RTL
-# The bench of the patch must fail on release 1.1's RTL, on its check of an event in a clearing write's cycle.
-.PHONY: check-eco-bench-case
-check-eco-bench-case: $(STAMPS)/eco_source
-	scripts/eco_bench_case.sh build/cases/eco_bench
-
-# Hand-off views of the ECO database
-ECO_HANDOFF := $(ECO)/handoff
-
-.PHONY: eco-views
-eco-views: $(STAMPS)/eco_views
-$(STAMPS)/eco_views: VIEW_RESULTS = $(ECO_RESULTS)
-$(STAMPS)/eco_views: VIEW_OUTPUT = $(ECO_HANDOFF)
-$(STAMPS)/eco_views: VIEW_WORK = $(ECO)/views
-$(STAMPS)/eco_views: $(STAMPS)/eco_finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	$(write_views)
-
-# Layout picture of the ECO database, with the cells that the ECO added highlighted
-.PHONY: eco-picture
-eco-picture: $(STAMPS)/eco_finish
-	@rm -f $(ECO)/layout.png
-	PICTURE_DATABASE=$(ECO_RESULTS)/6_final.odb PICTURE_OUTPUT=$(ECO)/layout.png PICTURE_CELLS='*eco_cell_*' \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(ECO)/picture.log 2>&1 \
-	  || { tail -5 $(ECO)/picture.log; exit 1; }
-	@grep '^picture: highlighted' $(ECO)/picture.log || { grep '^picture:' $(ECO)/picture.log; echo "eco-picture: no cell highlighted"; exit 1; }
-	@test -s $(ECO)/layout.png || { echo "eco-picture: no image written"; exit 1; }
-
-# Own checks on the ECO database
-.PHONY: check-eco-views check-eco-scan check-eco-xcheck check-eco-targets
-check-eco-views: $(STAMPS)/eco_views
-	CHECK_VIEWS_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_VIEWS_FOLDER=$(ECO_HANDOFF) CHECK_VIEWS_WORK=$(ECO)/views/check \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_views.tcl
-
-check-eco-scan: $(STAMPS)/eco_finish
-	SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
-	  SCAN_WORK=$(ECO)/scan_shift $(SCAN_SHIFT)
-
-check-eco-xcheck: $(STAMPS)/eco_finish
-	XCHECK_DATABASE=$(ECO_RESULTS)/6_final.odb XCHECK_WORK=$(ECO)/xcheck $(XCHECK)
-
-# The ECO keeps release 1.1's floorplan, so the start utilization is measured on release 1.1's synthesized database.
-check-eco-targets: $(STAMPS)/eco_finish
-	TARGET_SYNTH_DATABASE=$(RESULTS)/1_synth.odb scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
-
-# Sign-off: the command in full on release 1.1 and on the ECO, with the project's own checks on both databases
+# Sign-off: the command in full, with the project's own checks on the final database
 # scripts/signoff_all.sh builds the flow stage by stage and starts each check as soon as the stage that it reads is
-# built, so that release 1.1's sign-off and own checks share the cores with the ECO stage. Every step runs, and the
-# target fails at the end if any of them failed. Logs: $(BUILD)/signoff_<configuration>.log and
-# $(BUILD)/signoff_logs/<target>.log.
-SIGNOFF_CONFIGS := cell_switch cell_switch_eco
-
+# built. Every step runs, and the target fails at the end if any of them failed. Logs: $(BUILD)/signoff_cell_switch.log,
+# $(BUILD)/release_cell_switch.log and $(BUILD)/signoff_logs/<target>.log.
 .PHONY: signoff
 signoff:
 	@SIGNOFF='$(SIGNOFF)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' scripts/signoff_all.sh $(BUILD)
 
-# Release bars on both configurations, after make signoff
+# Release bars, after make signoff
 .PHONY: release
 release:
-	@failed=""; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --release \
-	    --out $(BUILD)/signoff/release_$$config > $(BUILD)/release_$$config.log 2>&1 & \
-	  pids="$$pids $$!:$$config"; \
-	done; \
-	for entry in $$pids; do \
-	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
-	  echo "== release bars of $${entry#*:}"; tail -40 $(BUILD)/release_$${entry#*:}.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
-	echo "make release: both configurations passed"
+	$(SIGNOFF) run signoff/cell_switch.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --release \
+	  --out $(BUILD)/signoff/release_cell_switch
 
 .PHONY: clean
 clean:
-	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases $(ECO)
+	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases

@@ -818,6 +818,11 @@ detailed-route step, with its own extraction, which is not in the flow either.
 Functional ECO of release 1.2
 -----------------------------
 
+This section describes release 1.2 as it was built (commit c4dfdc7). Release
+2.0 carries the same change in rtl/ (RTL freeze), so the patch and the ECO
+stage's make targets are no longer on main; the ECO scripts in eco/ stay for
+the next ECO, and a checkout of c4dfdc7 rebuilds release 1.2.
+
 Release 1.2 changes one behaviour of the counters: an event in the cycle of a
 clearing write is counted, so the counter reads 1 after the write (Cell switch
 interface, Counters). The change is made as a production block would make it
@@ -957,6 +962,186 @@ nets that ran on M1 or M2 over a new cell (24 of them leaf nets of the clk_core
 tree), and sign-off counts 1,219 nets rerouted (at most 3,196). Its sign-off of
 the ECO configuration gave SIGNOFF PASS.
 
+
+Spare cells
+===========
+
+From release 2.0 the block carries spare cells, so that a fix found late, or
+after first silicon, can be made in metal alone. The plan is
+flow/spare_plan.json; scripts/spare_plan.py turns it and the floorplan into
+the cluster centres of flow/spare_clusters.json (generated, committed), and
+flow/spares.tcl creates the cells after global placement and scan stitching.
+scripts/check_spares.tcl holds a database to the plan.
+
+Kinds and counts
+----------------
+
+The kit of one cluster follows from the fixes that this block would plausibly
+need late. Each is one bit or one term of logic, since a wider change needs a
+new base anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fix
+     - cells it takes
+   * - a counter or field of the register port: one more clear or enable
+       condition, a saturating bit, a field bit
+     - a flip-flop for a new state bit, an XOR or XNOR for a count bit, an
+       AOI21 or OAI21 for an enable with hold, a NAND2 or NOR2 for the decode
+       term, an inverter
+   * - an enable or select of the schedule units and the crossbar
+     - an AOI22 or OAI22 with an inverter for a select between two terms, a
+       NAND2 or NOR2 to gate an enable, a BUFx2 to restore a long select net's
+       edge
+   * - a flag or count of a lane
+     - a flip-flop, an AOI21 for set and hold, a NOR2 for the synchronous
+       reset (the design's reset style: every register but the reset
+       synchronizers clears synchronously from the synchronized reset), an
+       inverter
+
+One cluster holds one of the largest fix (a new state bit with its count,
+enable, decode and reset) and a second, smaller one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - kind
+     - cell
+     - a cluster
+     - inputs tied to
+   * - inv
+     - INVx2
+     - 2
+     - TIELO
+   * - buf
+     - BUFx2
+     - 1
+     - TIELO
+   * - nand2
+     - NAND2x1
+     - 2
+     - TIEHI
+   * - nor2
+     - NOR2x1
+     - 2
+     - TIELO
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - TIEHI, TIELO
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - 1 each
+     - TIEHI, TIELO
+   * - xor2, xnor2
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - TIELO
+   * - dff
+     - SDFHx1, the design's flip-flop
+     - 2
+     - TIELO (CLK, D, SE and SI)
+   * - tielo, tiehi
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - (drive the cluster's inputs)
+
+All are LVT, the design's main flavour; the x1 and x2 sizes are the smallest
+that the flow allows (it bars the xp cells). The tie levels put every
+combinational spare's output at a constant, so no spare switches.
+
+Reach
+-----
+
+A metal fix joins a spare by a wire from the net that it reads to the spare,
+and a wire from the spare to the pin that it drives. With the nearest spare
+of a kind D µm away (Manhattan), the detour adds 2D of wire. At SS, an x1
+spare and an x1 source gate each drive about 5.1 kΩ (NAND2x1, LVT, from the
+Liberty table at 20 ps input slew and 2.9 to 11.5 fF), and the platform's
+signal wire is 0.0323 kΩ and 0.173 fF a micron, so the two wires add about
+
+    (5.1 + 5.1) x 0.173 x D + 0.0323 x 0.173 x D² = 1.765 D + 0.0056 D² ps
+
+to the path, besides the spare's own delay of about 25 ps.
+
+A metal fix may spend 140 ps of the 941 ps cycle at SS on its detour, 115 ps
+of it on wire, which is half the margin that the longest planned path keeps
+(the crossbar path, 660 ps; Crossbar path). That gives D = 55 µm. In the
+register port and at the output selects, where fixes are most likely and the
+select and crossbar paths run, the wire gets half of that, 57.5 ps, and D =
+29 µm. The dense regions are rectangles over where those units were placed
+(release 1.1, run 19): the register port at x 120 to 206 µm, y 56 to 97 µm,
+and the output selects at x 82 to 185 µm, y 12 to 52 µm.
+
+Clusters
+--------
+
+Every point of the standard-cell rows, on a 2 µm grid and off the macros and
+their halos, must lie within D of a spare of each kind (29 µm in a dense
+region, 55 µm elsewhere). scripts/spare_plan.py places cluster centres by a
+greedy cover of those points, with 2 µm held back for the cluster's own extent,
+on centres that have rows 2 µm around them and lie outside the reserved
+regions: the lane rows below the register files (y under 16.16 µm), where the
+RX delay stages and TX output stages stand over the pins; the clock spine
+band (y 70.0 to 75.6 µm), where the spine, rib and TX feed buffers stand; and
+the clock trunk's column at the east end (x from 280 µm, y from 70 µm). The
+floorplan of release 2.0 gives 26 clusters, 13 of them in the dense regions.
+
+flow/spares.tcl fills the rows nearest each centre, 3.5 µm of each, with the
+cluster's two ties and 15 spares, skips taps and other fixed cells, and holds
+them FIRM so that legalization moves the other cells around them. In all:
+442 cells (390 spares and 52 ties), 58.0 µm², 0.22% of the 26,425 µm² of
+standard-cell rows and about 0.5% of the standard cells' area; the plan's
+bound is 2%.
+
+Cells are named spare_<cluster>_<kind>_<n> (spare_c07_nand2_1) and the ties
+spare_<cluster>_tielo and spare_<cluster>_tiehi, so that get_cells spare_* or
+a name match finds them. ``make views`` writes the list (kind, instance,
+master, cluster, place, orientation) as cell_switch_spares.csv among the
+hand-off views, and doc/spare_cells.csv is the copy of the release run.
+
+Holding them
+------------
+
+Combinational spares, ties and the tie nets are dont_touch, so that repair
+neither sizes nor removes them. The flip-flops are left free, since a
+dont_touch flip-flop stops the tree builder; their clock pins are tied low, so
+they are no clock sink and nothing sizes them. The flip-flops are created
+after the chains are stitched, with SE and SI tied low and QN open, so they
+are in no scan chain and the chain record, shift time and patterns do not
+change. scripts/check_floorplan.tcl leaves them out of its chain checks for
+that reason.
+
+scripts/check_spares.tcl checks, on the placed database (CI's floorplan check)
+and on the final one (``make check-spares`` in ``make signoff``): the count
+and cell of each kind, every input on its own cluster's tie and each tie
+loading only its cluster, every output open, dont_touch on the combinational
+spares and ties, no spare in the scan chain record, every spare placed in a
+row outside the reserved regions and macros, the reach of each kind from
+every point, and the area. ``make check-spares-cases`` runs it on four bad
+edits of the placed database (a spare deleted, a spare's output used, an
+input left open, every XNOR moved to one place), each of which must fail its
+rule.
+
+A metal-only fix
+----------------
+
+A fix changes only the routing layers M2 to M7 and the vias V1 to V6, which
+join the cell pins (on M1, inside the cells) to them. The cells, their places,
+the fill and the power grid on M1 and M8 to M9 stay (signoff's frozen
+base_layers). For each spare pin that it uses, the fix removes the pin's
+connection to the tie: the wire from the tie net to that pin is cut back,
+and the pin joins the new net. An output joins its load's net after that
+net's old driver is cut away from the pin. A spare flip-flop's CLK goes from
+the tie to the nearest clk_core leaf net, which adds one sink to that leaf
+(a few fF, under a picosecond at the leaf); its SE and SI stay tied, so it stays
+out of the chains; its reset is built with a spare NOR2 or AOI21 in front of
+D from the synchronized core reset. eco/ holds the netlist patch and the
+route scripts of release 1.2's ECO, which route changed nets alone and hold
+every other wire.
 
 Power
 =====
@@ -1350,6 +1535,18 @@ rest on 64 random runs of 20,000 cycles without a difference. The design,
 bench, coverage and mutants checks pass on the changed RTL, with 99.6% of
 lines and 99.2% of branches covered and 29 of 30 and 19 of 20 mutants caught.
 Run 9 is the first layout of this RTL.
+
+Release 2.0 folds in release 1.2's change (Functional ECO of release 1.2). Its
+reason is release 1.2's ECO itself: the change was signed off on release
+1.1's base in run 19, and release 2.0 builds a new base from the RTL that that
+sign-off proved, so that the base and the RTL agree again. The RTL, model and
+testbench changes are those of the ECO's patch as it stood at release 1.2
+(commit c4dfdc7), applied to rtl/ and tb/ without an edit: in register_port,
+a clearing write loads {15'd0, event} into its counter instead of 0, and the
+bench checks an event on the edge of a clearing write and on the edge after it
+for each kind of counter. No other RTL change was made for release 2.0. The
+bench's new check fails on the RTL with release 1.1's clearing write put back
+(``make check-bench-clear-case``, tests/cases/counter_clear_wins.patch).
 
 SRAM read path
 --------------

@@ -442,7 +442,7 @@ module register_port
     counter_event[LOCAL_FIRST + 4] = receive_drop;
   end
 
-  // Count to saturation, a write clears and wins over an event in the same cycle
+  // Count to saturation, a clearing write restarts the count from the event of its cycle
   always_comb begin
     for (int n = 0; n < COUNTERS; n++) begin
       counter_clear[n] = write_stage && hit_counter && (counter_index == 7'(n));
@@ -451,8 +451,10 @@ module register_port
 
   always_ff @(posedge clk_core) begin
     for (int n = 0; n < COUNTERS; n++) begin
-      if (core_reset || counter_clear[n]) begin
+      if (core_reset) begin
         counter[n] <= 16'd0;
+      end else if (counter_clear[n]) begin
+        counter[n] <= {15'd0, counter_event[n]};
       end else if (counter_event[n] && (counter[n] != 16'hFFFF)) begin
         counter[n] <= counter[n] + 16'd1;
       end

@@ -467,8 +467,12 @@ if { [catch {
   set max_length 1500
   set scan_flops [dict create]
   set plain_flops {}
+  # Spare flip-flops stay out of the chains by plan; scripts/check_spares.tcl holds them to it
   foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
+    if { [string match spare_* [$inst getName]] } {
+      continue
+    }
     if { [regexp {^SDF([HL])x} $cell -> edge] } {
       lassign [clock_origin [$inst findITerm CLK]] clock inverted
       set rising [expr { ($edge == "H") != $inverted }]

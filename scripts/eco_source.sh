@@ -3,11 +3,13 @@
 
 set -euo pipefail
 
-if [ $# -ne 1 ]; then
-  echo "usage: scripts/eco_source.sh OUT (a folder under build/, for example build/eco/src)" >&2
+# The patches are eco/*.patch, or the files named after OUT.
+if [ $# -lt 1 ]; then
+  echo "usage: scripts/eco_source.sh OUT [PATCH ...] (OUT a folder under build/, for example build/eco/src)" >&2
   exit 2
 fi
 out=${1%/}
+shift
 
 # Keep the copy under build/, because the folder is emptied first
 case "$out" in
@@ -19,16 +21,23 @@ case "$out" in
 esac
 cd "$(dirname "$0")/.."
 
-# Copy the frozen sources
+# Patch files count from the repository root
+patch_args=("$@")
+
+# Copy the sources
 echo "eco source: copying rtl, tb, constraints, flow, scripts and design.json into $out"
 rm -rf "$out"
 mkdir -p "$out"
 cp -r rtl tb constraints flow scripts design.json "$out"/
 
 # Apply every patch, with no fuzz
-patches=$(ls eco/*.patch 2>/dev/null || true)
+if [ ${#patch_args[@]} -gt 0 ]; then
+  patches="${patch_args[*]}"
+else
+  patches=$(ls eco/*.patch 2>/dev/null || true)
+fi
 if [ -z "$patches" ]; then
-  echo "eco source: no patch in eco/" >&2
+  echo "eco source: no patch given and none in eco/" >&2
   exit 1
 fi
 for patch_file in $patches; do

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: release 1.1's flow with its sign-off and own checks, then the ECO of release 1.2 with its own.
-# The flow's stages run one after the other; each check starts as soon as the stage that it reads is built, so the
-# sign-off of release 1.1 and its own checks share the cores with the ECO stage. Every step runs, and the script
-# fails at the end if any of them failed.
+# make signoff: the flow with its sign-off and own checks.
+# The flow's stages run one after the other; each check starts as soon as the stage that it reads is built. Every step
+# runs, and the script fails at the end if any of them failed.
 # Usage: scripts/signoff_all.sh BUILD (from make signoff, whose variables reach the sub-makes through MAKEFLAGS)
 set -u
 build=$1
@@ -36,23 +35,22 @@ group() {
 }
 
 # One sign-off run in the background, then the same configuration's release bars
-# The release verdict is recorded, not judged here: the bars fail while anything is open in signoff/pending. A release
-# run that prints no verdict fails the target.
+# Both verdicts are judged: only SIGNOFF PASS passes, since the bars fail while anything is open in signoff/pending.
 signoff_run() {
   local config=$1
   (
     if $signoff_ run "signoff/$config.toml" $jobs_ --record --out "$build/signoff/$config" \
-        > "$build/signoff_$config.log" 2>&1; then
+        > "$build/signoff_$config.log" 2>&1 && grep -qE "^SIGNOFF PASS" "$build/signoff_$config.log"; then
       echo "pass signoff:$config" > "$logs/signoff_$config.status"
     else
       echo "fail signoff:$config" > "$logs/signoff_$config.status"
     fi
     $signoff_ run "signoff/$config.toml" $jobs_ --release --out "$build/signoff/release_$config" \
       > "$build/release_$config.log" 2>&1
-    if grep -qE "^SIGNOFF (PASS|FAIL)" "$build/release_$config.log"; then
+    if grep -qE "^SIGNOFF PASS" "$build/release_$config.log"; then
       echo "pass release:$config" > "$logs/release_$config.status"
     else
-      echo "fail release:$config (no verdict)" > "$logs/release_$config.status"
+      echo "fail release:$config" > "$logs/release_$config.status"
     fi
   ) &
   pids="$pids $!"
@@ -68,71 +66,50 @@ stage() {
 }
 
 pids=""
-# Checks that need no layout: the mutant proofs, and the patched bench on the frozen RTL
-stage eco-source
-group early check-mutant-proofs check-eco-bench-case
+# Checks that need no layout: the mutant proofs, and the bench on the old clearing write
+group early check-mutant-proofs check-bench-clear-case
 
-if stage synth; then
-  # The patched RTL is synthesized beside the flow
-  ( if $make_ --no-print-directory eco-synth > "$logs/eco-synth.log" 2>&1; then echo pass > "$logs/eco-synth.status";
-    else echo fail > "$logs/eco-synth.status"; fi ) &
-  eco_synth=$!
-  if stage place; then
-    group placed check-floorplan check-floorplan-cases
-    if stage views; then
-      note "release 1.1 built; its sign-off and own checks start"
-      signoff_run cell_switch
-      group base check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views \
-        check-targets check-targets-cases
-      wait "$eco_synth"
-      if grep -q pass "$logs/eco-synth.status" 2>/dev/null; then
-        if stage eco-views; then
-          note "release 1.2 built; its sign-off and own checks start"
-          signoff_run cell_switch_eco
-          group eco check-eco-cases check-eco-route-cases check-eco-views check-eco-scan check-eco-xcheck \
-            check-eco-targets
-        fi
-      else
-        flow_failed="$flow_failed eco-synth"
-        tail -20 "$logs/eco-synth.log"
-      fi
-    fi
+if stage synth && stage place; then
+  group placed check-floorplan check-floorplan-cases check-spares-cases
+  if stage views; then
+    note "the design is built; its sign-off and own checks start"
+    signoff_run cell_switch
+    group base check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views \
+      check-targets check-targets-cases check-spares spare-picture
   fi
-  wait "$eco_synth" 2> /dev/null
 fi
 
 note "waiting for the sign-off runs and own checks"
+checks="check-mutant-proofs check-bench-clear-case check-floorplan check-floorplan-cases check-spares-cases
+  check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views check-targets check-targets-cases
+  check-spares spare-picture"
 for pid in $pids; do
   wait "$pid"
 done
 
 # Report
 failed=""
-for config in cell_switch cell_switch_eco; do
+for config in cell_switch; do
   if [ -f "$build/signoff_$config.log" ]; then
     echo "== signoff of $config"
     tail -40 "$build/signoff_$config.log"
   fi
 done
-for target in check-mutant-proofs check-eco-bench-case check-floorplan check-floorplan-cases check-eco-routed-cases \
-    check-scan check-xcheck check-simulation-cases check-views check-targets check-targets-cases check-eco-cases \
-    check-eco-route-cases check-eco-views check-eco-scan check-eco-xcheck check-eco-targets; do
+for target in $checks; do
   echo "== own check $target"
   if [ -f "$logs/$target.log" ]; then tail -15 "$logs/$target.log"; else echo "(not run)"; fi
 done
-for config in cell_switch cell_switch_eco; do
+for config in cell_switch; do
   echo "== release bars of $config"
   grep -E "^SIGNOFF (PASS|FAIL)" "$build/release_$config.log" 2>/dev/null || echo "(no verdict)"
 done
-for config in cell_switch cell_switch_eco; do
+for config in cell_switch; do
   for kind in signoff release; do
     status=$(cat "$logs/${kind}_$config.status" 2>/dev/null || echo "fail $kind:$config (not run)")
     case $status in pass*) ;; *) failed="$failed ${status#fail }";; esac
   done
 done
-for target in check-mutant-proofs check-eco-bench-case check-floorplan check-floorplan-cases check-eco-routed-cases \
-    check-scan check-xcheck check-simulation-cases check-views check-targets check-targets-cases check-eco-cases \
-    check-eco-route-cases check-eco-views check-eco-scan check-eco-xcheck check-eco-targets; do
+for target in $checks; do
   if ! cat "$logs"/*.status 2>/dev/null | grep -qx "pass $target"; then
     failed="$failed $target"
   fi

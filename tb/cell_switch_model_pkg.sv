@@ -539,6 +539,12 @@ package cell_switch_model_pkg;
     return total;
   endfunction
 
+  // Count after a clearing write, with one event a number of edges after the write's own edge
+  // An event on the write's edge is kept, so the count restarts from it.
+  function automatic int count_after_clear(int event_edge);
+    return event_edge >= 0 ? 1 : 0;
+  endfunction
+
   // One expected output cell
   typedef struct {
     int kind;
