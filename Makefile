@@ -28,9 +28,9 @@ all: place
 
 # Copy sources by checksum
 # Unchanged files keep their old times, so a fresh checkout rebuilds nothing.
-SYNCED := $(shell mkdir -p $(SOURCE) && rsync -rc --delete --exclude '*~' rtl constraints flow scripts $(SOURCE)/ && echo done)
+SYNCED := $(shell mkdir -p $(SOURCE) && rsync -rc --delete --exclude '*~' rtl constraints flow scripts eco $(SOURCE)/ && echo done)
 ifneq ($(SYNCED),done)
-  $(error cannot copy rtl, constraints, flow and scripts into $(SOURCE))
+  $(error cannot copy rtl, constraints, flow, scripts and eco into $(SOURCE))
 endif
 
 # Digest the inputs of each stage
@@ -45,8 +45,8 @@ FLOORPLAN_INPUTS := flow/pins.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_enab
 PLACE_INPUTS := flow/global_place.tcl flow/spares.tcl flow/spare_plan.json flow/spare_clusters.json flow/place_repair.tcl flow/scan_chains.tcl flow/flow_checks.tcl flow/sdc_check.tcl flow/supply_rc.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
 ROUTE_INPUTS := flow/global_route.tcl flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
-ECO_ROUTED_INPUTS := flow/eco_routed.tcl flow/eco_routed_fixes.tcl scripts/eco_routed_corner.tcl constraints/func.sdc \
-  constraints/shift.sdc
+ECO_ROUTED_INPUTS := flow/eco_routed.tcl flow/eco_routed_fixes.tcl flow/eco_hold_buffers.tcl scripts/eco_routed_corner.tcl \
+  eco/route.tcl eco/route_scratch.tcl eco/route_wires.tcl eco/route_check.tcl constraints/func.sdc constraints/shift.sdc
 FINISH_INPUTS := flow/supply_rc.tcl
 
 define digest
@@ -155,13 +155,18 @@ $(STAMPS)/route: $(STAMPS)/cts $(DIGESTS)/route
 	$(ORFS) route
 	touch $@
 
-# Threshold-voltage swaps on the routed database
+# Fixes on the routed database: threshold-voltage swaps, and hold buffers where no swap serves
 # Each run starts again from the router's own database (ORFS copies 5_3_fillcell.odb to 5_route.odb), so that the
 # stage can be redone without a new detailed route. The TX step tunes the output stages and extracts the parasitics
 # that the later steps read. The clock step slows the taps of memory clocks that come too early for the skew target,
-# the hold step the flip-flops of the hold misses left at FF, and the last sessions time every corner and mode.
-# Every step rewrites 5_route.odb, which the finish step reads.
+# the hold step the flip-flops of the hold misses left at FF. A hold miss that no swap mends (a macro input, or a
+# flip-flop whose twin misses the margin too) gets buffers ahead of its pin (flow/eco_hold_buffers.tcl), whose nets
+# eco/route.tcl routes alone while every other wire is held; the parasitics are then extracted again and the hold
+# step runs once more, with no buffers allowed. The last sessions time every corner and mode. Every step rewrites
+# 5_route.odb, which the finish step reads.
 ECO_SPEF := $(WORK)/objects/asap7/cell_switch/base/eco_routed/eco_routed.spef
+ECO_BUFFERS := $(WORK)/objects/asap7/cell_switch/base/eco_routed/hold_buffers.txt
+ECO_HOLD_WORK := $(WORK)/objects/asap7/cell_switch/base/eco_routed/hold_buffers
 ECO_FIX = $(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed_fixes.tcl NUM_CORES=2 ECO_FIX_SPEF=$(ECO_SPEF) \
   ECO_FIX_INPUT=$(RESULTS)/5_route.odb
 
@@ -173,10 +178,33 @@ $(STAMPS)/eco_routed: $(STAMPS)/route $(DIGESTS)/eco_routed
 	$(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_routed NUM_CORES=1
 	$(ECO_FIX) ECO_FIX_TASK=clock ECO_FIX_CORNER=SS ECO_FIX_SDC=$(SOURCE)/constraints/func.sdc \
 	  ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_5_eco_clock
+	rm -rf $(ECO_BUFFERS) $(ECO_HOLD_WORK)
 	for mode in func shift; do \
 	  $(ECO_FIX) ECO_FIX_TASK=hold ECO_FIX_CORNER=FF ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
-	    ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_6_eco_hold_$$mode || exit 1; \
+	    ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb ECO_FIX_BUFFERS=$(ECO_BUFFERS) RUN_LOG_NAME_STEM=5_6_eco_hold_$$mode || exit 1; \
 	done
+	@# Hold misses that no swap mends get buffers, routed alone; then the parasitics are extracted again and every
+	@# hold miss must be mended by a swap
+	@if [ -s $(ECO_BUFFERS) ]; then \
+	  echo "eco_routed: hold buffers for $$(wc -l < $(ECO_BUFFERS)) endpoints, log $(ECO_HOLD_WORK)"; \
+	  mkdir -p $(ECO_HOLD_WORK); \
+	  $(ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_hold_buffers.tcl NUM_CORES=2 ECO_BUFFERS=$(ECO_BUFFERS) \
+	    ECO_BUFFER_INPUT=$(RESULTS)/5_route.odb ECO_BUFFER_OUTPUT=$(ECO_HOLD_WORK)/placed.odb \
+	    ECO_BUFFER_NETS=$(ECO_HOLD_WORK)/nets.txt RUN_LOG_NAME_STEM=5_6_eco_hold_buffers || exit 1; \
+	  ECO_ROUTE_INPUT=$(ECO_HOLD_WORK)/placed.odb ECO_ROUTE_NETS=$(ECO_HOLD_WORK)/nets.txt \
+	    ECO_ROUTE_OUTPUT=$(RESULTS)/5_route.odb ECO_ROUTE_WORK=$(ECO_HOLD_WORK)/route PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 $(SOURCE)/eco/route.tcl > $(ECO_HOLD_WORK)/route.log 2>&1 || \
+	    { grep "^eco_route" $(ECO_HOLD_WORK)/route.log; tail -20 $(ECO_HOLD_WORK)/route.log; exit 1; }; \
+	  grep "^eco_route" $(ECO_HOLD_WORK)/route.log; \
+	  ECO_TASK=extract ECO_DATABASE=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF) \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 $(SOURCE)/scripts/eco_routed_corner.tcl \
+	    > $(ECO_HOLD_WORK)/extract.log 2>&1 || { tail -20 $(ECO_HOLD_WORK)/extract.log; exit 1; }; \
+	  for mode in func shift; do \
+	    $(ECO_FIX) ECO_FIX_TASK=hold ECO_FIX_CORNER=FF ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
+	      ECO_FIX_OUTPUT=$(RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_6_eco_hold_again_$$mode || exit 1; \
+	  done; \
+	fi
 	@pids=""; \
 	for corner in SS TT FF; do \
 	  for mode in func shift; do \

@@ -354,21 +354,23 @@ other values in them is not covered. The grid proof of mutant 96 leaves the
 write side out and rests on lemma 7 for it.
 
 
-Counter clears in release 1.2
-=============================
+Counter clears, from release 1.2
+================================
 
-Release 1.2 keeps an event that a counter counts on the edge of its clearing
-write, so the counter reads 1 after that write (Cell switch interface, section
-Counters). The change is an ECO on the frozen design. rtl/ and tb/ stay as they
-were for release 1.1, and the RTL change, the testbench test and the model
-function that goes with it are one patch, eco/counter_clear_event.patch.
+From release 1.2 a counter keeps an event that it counts on the edge of its
+clearing write, so it reads 1 after that write (Cell switch interface, section
+Counters). Release 1.2 made the change as an ECO on release 1.1's design, with
+rtl/ and tb/ unchanged and the RTL change, the testbench test and the model
+function in one patch (commit c4dfdc7, eco/counter_clear_event.patch).
+Release 2.0 carries that patch in rtl/ and tb/, applied without an edit
+(specification, RTL freeze).
 
-To build the patched sources, run ``scripts/eco_source.sh build/eco/src``. The
-script copies rtl, tb, constraints, flow, scripts and design.json into the
-folder, applies every patch in eco/ with no fuzz, and points the copy's
-design.json at the copied files, with paths from the repository root. Sign-off
-reads them from the repository root, as the design check and the bench build
-command of the runs below show. A hunk that does not apply stops the script.
+``scripts/eco_source.sh OUT [PATCH ...]`` copies rtl, tb, constraints, flow,
+scripts and design.json into a folder under build/, applies the patches named
+(or every patch in eco/) with no fuzz, and points the copy's design.json at
+the copied files, with paths from the repository root. A hunk that does not
+apply stops the script. A functional ECO starts with it; the bench case below
+uses it too.
 
 Test
 ----
@@ -427,18 +429,21 @@ them on release 1.2 as well. The check before it clears every counter with no
 event and expects 0, and it catches a clear that loads 1 whatever the event (a
 hand-made mutant of the patched line, simulated once).
 
-Run on the frozen RTL
----------------------
+Run on the old clearing write
+-----------------------------
 
-``scripts/eco_bench_case.sh build/eco/case`` builds the patched copy, puts the
-frozen rtl/ back under the patched testbench, and runs the errors test alone
-with ``signoff run build/eco/case/cell_switch.toml --only bench``. It passes
-only when the bench fails on the new check. Its run gave:
+``make check-bench-clear-case`` (scripts/bench_clear_case.sh) copies the
+sources with tests/cases/counter_clear_wins.patch, which puts back release
+1.1's clearing write (a write clears and wins over an event in its cycle),
+keeps the testbench as it is, and runs the errors test alone with ``signoff
+run build/cases/bench_clear/cell_switch.toml --only bench``. It passes only
+when the bench fails on the new check. Its run on the RTL of release 2.0
+(c6d8fcf) gave:
 
 .. code-block:: text
 
-   FAIL  bench        0 of 1 items passed, 120 s
-   eco bench case: bench failed as expected, on the new check
+   FAIL  bench        0 of 1 items passed, 59 s
+   bench clear case: bench failed as expected, on the new check
    [96642357] ERROR: TIMER_OUTSIDE reads 0 after a clearing write at the edge of its event, expected 1
    [96816442] ERROR: LANE_ALIGN_ERRORS 5 reads 0 after a clearing write at the edge of its event, expected 1
    [96902073] ERROR: INJECT_ACCEPTED reads 0 after a clearing write at the edge of its event, expected 1
@@ -446,10 +451,15 @@ only when the bench fails on the new check. Its run gave:
    [97437502] ERROR: RECEIVE_CELLS reads 0 after a clearing write at the edge of its event, expected 1
    BENCH FAIL
 
-The five writes one edge after their events read 0 on the frozen RTL as well.
+The five writes one edge after their events read 0 on the old clearing write
+as well. Release 1.2's scripts/eco_bench_case.sh ran the same test on the
+frozen RTL of release 1.1 under the patched bench, with the same five errors.
 
 Results
 -------
+
+The results below are release 1.2's, as they were measured on the patched
+copy and in run 19; release 2.0's are at the end of this section.
 
 Before the ECO had a sign-off configuration of its own, the patched copy was
 checked with a temporary one, build/eco_function.toml, which includes

@@ -4,7 +4,9 @@
 # routed wires stay as they are. One session runs one task at one corner and mode:
 #   clock  SS, func   slow the clock taps of memory clock pins that come more than the skew target ahead of the
 #                     latest register clock pin
-#   hold   FF, a mode slow the capturing flip-flop of each hold miss
+#   hold   FF, a mode slow the capturing flip-flop of each hold miss; a miss that no swap mends (a macro's input, or a
+#                     flip-flop whose twin misses the margin too) fails the task, or, where ECO_FIX_BUFFERS names a
+#                     file, is written there for flow/eco_hold_buffers.tcl
 #   check  a corner and mode, report the worst setup and hold slack and fail on a miss
 
 proc required_env { name } {
@@ -140,19 +142,36 @@ if { $task == "clock" } {
     }
   }
 } elseif { $task == "hold" } {
+  # Write a miss to the buffer list, if there is one
+  set ::left_for_buffers 0
+  proc leave_for_buffers { name slack reason } {
+    if { ![info exists ::env(ECO_FIX_BUFFERS)] || $::env(ECO_FIX_BUFFERS) == "" } {
+      return 0
+    }
+    set file [open $::env(ECO_FIX_BUFFERS) a]
+    puts $file [list $name $slack]
+    close $file
+    incr ::left_for_buffers
+    puts [format "Hold %s: %.2f ps, %s, left for a hold buffer" $name $slack $reason]
+    return 1
+  }
   # Slow the capturing flip-flop of each hold miss
   # An RVT flip-flop takes its data later at FF than its LVT twin. The swap is kept only where the endpoint then
   # meets the margin, and the check task times setup afterwards.
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   puts "Hold endpoints under $hold_margin ps: [llength $ends]"
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set slack [get_property $end slack]
-    set name [get_full_name $pin]
+  # Take every endpoint's name and slack first, since a swap makes the path ends stale
+  set misses [lmap end $ends { list [get_full_name [get_property $end endpoint]] [get_property $end slack] }]
+  foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins $name]
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
     set before [[$inst getMaster] getName]
     if { ![string match *DF* $before] } {
+      if { [leave_for_buffers $name $slack "at $before, which is not a flip-flop"] } {
+        continue
+      }
       puts [format "FAIL hold %s: %.2f ps at %s, which is not a flip-flop" $name $slack $before]
       exit 1
     }
@@ -173,10 +192,14 @@ if { $task == "clock" } {
       swap $inst [$db findMaster $before]
     }
     if { !$fixed } {
+      if { [leave_for_buffers $name $slack "no twin of $before meets $hold_margin ps"] } {
+        continue
+      }
       puts [format "FAIL hold %s: %.2f ps, no twin of %s meets %.1f ps" $name $slack $before $hold_margin]
       exit 1
     }
   }
+  puts "Hold endpoints left for buffers: $::left_for_buffers" 
 } elseif { $task == "check" } {
   # Report the worst slack of the corner and mode
   set worst {}

@@ -142,18 +142,16 @@ used 12, and a run repeats only at its own count.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco_routed`, `finish` | the flow up to that stage; `route` includes the shift-mode session and the changes ahead of detailed routing, and `eco_routed` the threshold-voltage swaps on the routed database |
-| `make views` | GDS, LEF, netlist, SPEF, and the SDC and Liberty (SS, TT, FF) of each mode in `build/handoff/`; `make check-views` checks them against the database |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco_routed`, `finish` | the flow up to that stage; `global_place` includes the scan chains and the spare cells, `route` the shift-mode session and the changes ahead of detailed routing, and `eco_routed` the threshold-voltage swaps on the routed database |
+| `make views` | GDS, LEF, netlist, SPEF, the SDC and Liberty (SS, TT, FF) of each mode, and the spare-cell table `cell_switch_spares.csv`, in `build/handoff/`; `make check-views` checks them against the database |
 | `make cts-lanes` | the per-lane TX and RX report of the clocked design at SS and FF, which `make cts` also runs |
-| `make picture` | the layout picture of the final database (`build/cell_switch/layout.png`) |
+| `make picture`, `spare-picture` | the layout picture of the final database (`build/cell_switch/layout.png`), and the same with the spare cells highlighted (`layout_spares.png`) |
+| `make check-spares` | the spare cells of the final database against the plan (`scripts/check_spares.tcl`); `make check-floorplan` runs it on the placed database |
+| `make spare-plan` | regenerates `flow/spare_clusters.json` from this build's floorplan (`scripts/spare_plan.py`) |
 | `make check-targets` | clock insertion and skew, RX and TX lane timing, latency, SLVT share, utilization, and the per-lane margin table in `build/targets/` |
 | `make check-scan`, `check-xcheck` | scan shift simulation through every chain, four-state reset check |
 | `make check-mutant-proofs` | the proofs that the two surviving mutants of the elastic buffer change no output |
-| `make check-simulation-cases`, `check-targets-cases`, `check-floorplan-cases`, `check-views-cases`, `check-bench-cases`, `check-eco-routed-cases` | the project's checks on their bad inputs, each of which must fail |
-| `make eco-source`, `eco-synth`, `eco`, `eco-views` | release 1.2: the patched copy of the sources in `build/eco/src`, its synthesis, the ECO stage on release 1.1's final database (patch, placement, route of the changed nets, final report and timing at SS, TT and FF), and its hand-off views in `build/eco/handoff/` |
-| `make eco-picture` | the layout picture of the ECO database with the added cells highlighted (`build/eco/layout.png`) |
-| `make check-eco-views`, `check-eco-scan`, `check-eco-xcheck`, `check-eco-targets` | the own checks on the ECO database |
-| `make check-eco-cases`, `check-eco-route-cases`, `check-eco-bench-case` | the ECO stage on a patch that names a missing register, the route check on a moved held wire, and the patched bench on the frozen RTL, each of which must fail |
+| `make check-simulation-cases`, `check-targets-cases`, `check-floorplan-cases`, `check-spares-cases`, `check-views-cases`, `check-bench-cases`, `check-bench-clear-case`, `check-eco-routed-cases` | the project's checks on their bad inputs, each of which must fail |
 
 Results go to `build/`, which a fresh checkout creates. A stage is redone only when the content of
 its inputs changes.
@@ -165,10 +163,10 @@ its inputs changes.
 | rtl/ | SystemVerilog RTL, one module per file; `rtl/models/` holds the behavioural model of fakeregfile_64x64 |
 | tb/ | testbench and reference model |
 | constraints/ | `func.sdc` and `shift.sdc` |
-| flow/ | flow settings and hooks: floorplan, pins, power grid, scan, clock trees, routing, routed ECO, views |
-| eco/ | release 1.2's ECO: the RTL, model and testbench patch (`counter_clear_event.patch`), the netlist patch (`netlist_patch.py`), and the placement and route scripts of the ECO stage |
+| flow/ | flow settings and hooks: floorplan, pins, power grid, scan, spare cells (`spares.tcl`, the plan `spare_plan.json` and the generated `spare_clusters.json`), clock trees, routing, routed ECO, views |
+| eco/ | the scripts of release 1.2's ECO stage, kept for the next ECO: the netlist patch (`netlist_patch.py`), and the placement and route scripts that route changed nets alone and hold every other wire; `scripts/eco_source.sh` applies a patch to a copy of the sources. Release 1.2's patch and make targets are in its commit, c4dfdc7 |
 | scripts/ | the project's own checks and measurements |
 | tests/cases/ | bad inputs that the project's own checks must reject |
-| signoff/ | sign-off configurations of release 1.1 (`cell_switch.toml`) and of the ECO (`cell_switch_eco.toml`), the locked limits and the open items |
-| doc/ | specification, interface, integration notes with the per-lane margin table, verification notes and review table |
+| signoff/ | the sign-off configuration (`cell_switch.toml`), the locked limits and the open items |
+| doc/ | specification, interface, integration notes with the per-lane margin table and the spare-cell table (`spare_cells.csv`, generated), verification notes and review table |
 | runs/ | table of runs and a record of each run that decided something |
