@@ -197,8 +197,97 @@ foreach inst $new_insts {
   }
 }
 set route_nets [lsort -unique $route_nets]
+
+# Free the pin access of the new cells, as eco/place.tcl does
+# A held wire on M1 or M2, or a via from them, over a new cell can leave one of its pins without a free track, and the
+# router cannot move a held wire (in run 20, three shorts on M2 over the reset synchronizer's buffers). Such nets are
+# routed again with the changed ones.
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco route_wires.tcl]
+set new_boxes {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set listed [dict create]
+foreach name $route_nets {
+  dict set listed $name 1
+}
+set margin 4000
+set neighbours {}
+foreach net [$block getNets] {
+  if { [dict exists $listed [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
+    continue
+  }
+  # Skip nets whose pins lie far from every new cell
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if { $xs == {} } {
+    continue
+  }
+  set left [expr { [tcl::mathfunc::min {*}$xs] - $margin }]
+  set right [expr { [tcl::mathfunc::max {*}$xs] + $margin }]
+  set bottom [expr { [tcl::mathfunc::min {*}$ys] - $margin }]
+  set top [expr { [tcl::mathfunc::max {*}$ys] + $margin }]
+  set near 0
+  foreach box $new_boxes {
+    lassign $box x1 y1 x2 y2
+    if { $left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1 } {
+      set near 1
+      break
+    }
+  }
+  if { !$near } {
+    continue
+  }
+  # Look for a low shape over a new cell
+  set wire [$net getWire]
+  set over 0
+  foreach shape [wire_shapes $wire [wire_ops $wire]] {
+    if { [lindex $shape 0] eq "rect" } {
+      lassign $shape - layer sx1 sy1 sx2 sy2
+      if { $layer ni {M1 M2} } {
+        continue
+      }
+    } else {
+      lassign $shape - via vx vy
+      if { [[$via getBottomLayer] getName] ni {M1 M2} } {
+        continue
+      }
+      set via_box [$via getBBox]
+      set sx1 [expr { $vx + [$via_box xMin] }]
+      set sx2 [expr { $vx + [$via_box xMax] }]
+      set sy1 [expr { $vy + [$via_box yMin] }]
+      set sy2 [expr { $vy + [$via_box yMax] }]
+    }
+    foreach box $new_boxes {
+      lassign $box x1 y1 x2 y2
+      if { $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1 } {
+        set over 1
+        break
+      }
+    }
+    if { $over } {
+      break
+    }
+  }
+  if { $over } {
+    lappend neighbours [$net getName]
+  }
+}
+
 set file [open [required_env ECO_BUFFER_NETS] w]
-puts $file [join $route_nets "\n"]
+puts $file [join [concat $route_nets $neighbours] "\n"]
 close $file
-puts "Hold buffers: [llength $new_insts] cells, [llength $route_nets] nets to route, written to $::env(ECO_BUFFER_NETS)"
+puts "Hold buffers: [llength $new_insts] cells, [llength $route_nets] nets with changed pins and [llength $neighbours]\
+  held nets on M1 or M2 over a new cell to route, written to $::env(ECO_BUFFER_NETS)"
 write_db [required_env ECO_BUFFER_OUTPUT]

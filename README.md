@@ -6,35 +6,22 @@ host port on a repeating schedule of 1,024 slots of 8 cycles, with multicast by 
 selects and forward-without-drop error marking. It is implemented flat as one level,
 `cell_switch`, in ASAP7 with OpenROAD-flow-scripts at 1.0625 GHz (941 ps), with 19 SRAM macros.
 
-![Cell switch, run 14: macros, placed cells and the clock's fishbone](runs/img/run14_layout.png)
+![Cell switch, run 20: macros, placed cells, the clock's fishbone and the spare cells](runs/img/run20_layout.png)
 
-The picture is the final database of run 14: the two 256x128 SRAMs in the west column, the nine
-schedule SRAMs in the north row, the eight elastic-buffer register files in the south band, the
-placed cells in grey and the clock's trunk, spine, ribs, TX branches and lane roots in green.
+The picture is the final database of release 2.0 (run 20): the two 256x128 SRAMs in the west column, the nine
+schedule SRAMs in the north row, the eight elastic-buffer register files in the south band, the placed cells in grey,
+the clock's trunk, spine, ribs, TX branches and lane roots in green, and the 26 clusters of spare cells in yellow.
 
 ## State
 
-Release 1.2 is release 1.1 with one functional change, made as an ECO on release 1.1's final routed
-database: an event in the cycle of a clearing write is counted, so the counter reads 1 after the
-write (Cell switch interface, Counters; Functional ECO of release 1.2 in the specification). rtl/,
-the flow and the constraints of release 1.1 are frozen, so `make` still rebuilds release 1.1; the
-RTL change, with the reference model and testbench changes that go with it, is the patch
-`eco/counter_clear_event.patch`, applied to a copy of the sources.
+Release 2.0 is a new base. Its RTL is release 1.1's with release 1.2's change folded in: an event in the cycle of a
+counter's clearing write is counted, so the counter reads 1 after the write (Cell switch interface, Counters;
+specification, RTL freeze). It was built again from synthesis on the outline of RTL freeze, with the floorplan, the
+fishbone with its TX lane branches and the routed fixes of release 1.1, and it carries 442 spare cells in 26 clusters
+(specification, Spare cells), so that a later fix can be made in metal alone. Nothing at the ports or in the register
+map changed since release 1.1.
 
-Run 19 (`runs/run19_signoff.rst`) was one `make signoff` of ef76c40 from a clean checkout on an
-empty build. It rebuilt release 1.1 and gave **SIGNOFF PASS** on it (28 passed, figures equal to
-run 14's), applied the ECO, and gave **SIGNOFF PASS** on the ECO configuration
-(`signoff/cell_switch_eco.toml`, 29 passed), with the frozen pins, pin order, outline, clock tree and
-placement kept and the ECO's goals met: 292 cells added (at most 340), 130 removed (at most 136),
-none moved or resized, 1,219 nets rerouted (at most 3,196). equiv proves all 12,911 registers of the
-ECO database against the resynthesized patched netlist. Every own check passes on both databases.
-`signoff run --release` gave SIGNOFF PASS on release 1.1 (29 passed) and on release 1.2 (30 passed).
-`make signoff` ended with exit 0 after 3 hours 12 minutes. Both releases are signed off.
-
-Runs 15 to 18 corrected the ECO stage before run 19: the reset root's load (run 16), nets equal to
-the patched ones only outside rare states (run 17's equiv miss), empty sites of removed gates
-(run 17's well-width markers), and the added-cell bound, which the derivation first set at four
-cells a register and now sets at five (run 17 added 287 against 272).
+«STATE_RUN»
 
 The `placed_cells` row of `signoff/pending` records the cell count, which is over the plan; it is not
 a check of `signoff`.
@@ -73,21 +60,18 @@ both runs. What is open is listed in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.2 is commit c4dfdc7, which records run 19 (a tag made on a development machine would not
-reach the repository). Its flow, ECO stage and sign-off configurations are those of ef76c40, which
-run 19 built; c4dfdc7 adds the documents, the run records and the `make eco-picture` target, and
-that target's rerun of the ECO stage gave the same result (`runs/run19_signoff.rst`). Nothing at the ports changed; the
-hand-off views are rebuilt from the ECO database (the integration notes, Release 1.2, say which
-differ from release 1.1's).
+Each release is a commit (a tag made on a development machine would not reach the repository). An earlier release is
+rebuilt by a checkout of its commit and `make signoff` on an empty `build/`, with the thread counts of its run (the
+detailed router's result depends on them):
 
-Release 1.1 is commit c1b15e3 (a tag v1.1 was made on a development machine and is not in the
-repository). It holds the flow of 9756fe9 (no input of a flow stage or of the views changed after
-that commit) with the documents, the per-lane margin table and the hand-off figures filled in from
-run 14. Its figures are those of run 14 above: SIGNOFF PASS, and every own check of `make signoff`
-passes. `signoff run signoff/cell_switch.toml --release` was first run in run 17 and again in run 19,
-on the same flow rebuilt from an empty build: SIGNOFF PASS (29 passed) both times.
+| release | commit | what it is | run |
+|---|---|---|---|
+| 2.0 | «REL20» | new base: release 1.2's RTL, spare cells, closed again from synthesis | run 20 |
+| 1.2 | c4dfdc7 | release 1.1 with the counter-clear ECO on its routed database (flow, ECO stage and configurations of ef76c40) | run 19 |
+| 1.1 | c1b15e3 | the flow of 9756fe9 with the documents filled in from run 14 | runs 14 and 19 |
+| 1.0 | 97685fd | missed the clk_core insertion by 1.6 ps | run 12 |
 
-Release 1.0 is run 12's, commit 97685fd, which missed the clk_core insertion by 1.6 ps.
+«RELEASE_RUN»
 
 ## RTL freeze
 
@@ -95,7 +79,8 @@ The RTL is frozen at commit 4898023, the last change to `rtl/` before the outlin
 declares the circuit table's bits as a packed array so that the rtl check can read the RTL (see the
 specification, RTL freeze). From then on an RTL change needs a reason from a report, a failing test
 or a check, given in its commit and in the specification. The rtl check of run 8 called for one such
-change (dc4070e), which keeps every register of the RTL under its own name through synthesis. The
+change (dc4070e), which keeps every register of the RTL under its own name through synthesis. Release 2.0 folds in
+release 1.2's change (c6d8fcf), with the reason that release 1.2's ECO, signed off in run 19, made it. The
 outline at freeze follows from the first synthesis at 53% starting utilization and 2:1:
 
 | outline | width (µm) | height (µm) | area (µm²) |
@@ -120,29 +105,24 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/cell_switch.toml --only lock,design,bench,mutants,coverage`, the
-bench on its bad input (`make check-bench-cases`), synthesis, floorplan and global placement with
-the flow's own checks, the floorplan and scan check (`scripts/check_floorplan.tcl`) on the placed
-database and on its bad cases, and `signoff run --early` on the placed database. A clean clone of c97273e (the flow and checks of v1.1) took 34 minutes with the default 8 threads, an empty HOME and the machine's PATH and kit variables, while run 14's own checks ran beside it; one of 97685fd (v1.0) took 30 minutes on an idle machine.
+bench on its bad inputs (`make check-bench-cases`, `check-bench-clear-case`), synthesis, floorplan and global
+placement with the flow's own checks and the spare cells, the floorplan and scan check (`scripts/check_floorplan.tcl`)
+and the spare check (`scripts/check_spares.tcl`) on the placed database and on their bad cases, and `signoff run
+--early` on the placed database. «CI_TIME»
 
     make signoff
 
-It builds release 1.1 through every stage to GDS and the hand-off views, applies the ECO of release
-1.2 to its final database, and runs `signoff run` on both configurations (`signoff/cell_switch.toml`
-and `signoff/cell_switch_eco.toml`) with `--record`, then with `--release`, with the project's own
-checks on both databases (`scripts/signoff_all.sh`; logs in `build/signoff_*.log` and
-`build/signoff_logs/`). Each check starts as soon as the stage that it reads is built, so release
-1.1's sign-off and own checks share the cores with the ECO stage. In run 19, with 12 threads for the
-flow and six sign-off jobs, it took 3 hours 12 minutes from an empty build: release 1.1's views at 1 hour
-36 minutes, the ECO's at 2 hours 16 minutes (run 17: 3 hours 38 minutes). A release verdict is
-printed, not judged: the bars fail while anything is open in `signoff/pending`. Start it on an
-empty `build/`, for example
-`make signoff NUM_CORES=12 SIGNOFF_JOBS=6`.
-The detailed router's result depends on the thread count: runs 9 to 12 used 8 threads, run 14
-used 12, and a run repeats only at its own count.
+It builds the design through every stage to GDS and the hand-off views and runs `signoff run signoff/cell_switch.toml`
+with `--record`, then with `--release`, with the project's own checks on the final database (`scripts/signoff_all.sh`;
+logs in `build/signoff_cell_switch.log`, `build/release_cell_switch.log` and `build/signoff_logs/`). Each check starts
+as soon as the stage that it reads is built. The target passes only if both verdicts are SIGNOFF PASS and every own
+check passes. «SIGNOFF_TIME» Start it on an empty `build/`, for example `make signoff NUM_CORES=12 SIGNOFF_JOBS=6`.
+The detailed router's result depends on the thread count: runs 9 to 12 used 8 threads, runs 14 to 20 used 12, and a
+run repeats only at its own count.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco_routed`, `finish` | the flow up to that stage; `global_place` includes the scan chains and the spare cells, `route` the shift-mode session and the changes ahead of detailed routing, and `eco_routed` the threshold-voltage swaps on the routed database |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco_routed`, `finish` | the flow up to that stage; `global_place` includes the scan chains and the spare cells, `route` the shift-mode session and the changes ahead of detailed routing, and `eco_routed` the threshold-voltage swaps and hold buffers on the routed database |
 | `make views` | GDS, LEF, netlist, SPEF, the SDC and Liberty (SS, TT, FF) of each mode, and the spare-cell table `cell_switch_spares.csv`, in `build/handoff/`; `make check-views` checks them against the database |
 | `make cts-lanes` | the per-lane TX and RX report of the clocked design at SS and FF, which `make cts` also runs |
 | `make picture`, `spare-picture` | the layout picture of the final database (`build/cell_switch/layout.png`), and the same with the spare cells highlighted (`layout_spares.png`) |
