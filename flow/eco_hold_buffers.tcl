@@ -1,12 +1,13 @@
 # Hold buffers on the routed database
 # For each hold miss that no flip-flop swap mends (flow/eco_routed_fixes.tcl writes them to ECO_BUFFERS: a macro's
 # input, or a scan input whose flip-flop has no twin that meets the margin), BUFx2 RVT buffers go in ahead of the
-# endpoint pin, one for each 10 ps that the pin needs to reach the margin with 4 ps to spare, at most four. They are
+# endpoint pin, one for each 5 ps that the pin needs to reach the margin with 4 ps to spare, at most six. They are
 # placed on free sites beside the pin with every other cell locked; the fill cells that they overlap are lifted and
 # what is left of each gap is filled again with fill cells of the lifted cell's threshold voltage, as eco/place.tcl
 # does. The nets whose pins changed are written to ECO_BUFFER_NETS for eco/route.tcl, which routes them alone and
 # holds every other wire.
-# A BUFx2 RVT gave 11.6 to 14.5 ps at FF as a hold buffer in run 19.
+# A BUFx2 RVT gave 11.6 to 14.5 ps at FF as a hold buffer in run 19, but one buffer at a register-file pin of run 20
+# gained only 4.8 ps, since it also took the pin's load off the gate before it; hence 5 ps a buffer.
 
 proc required_env { name } {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
@@ -17,8 +18,8 @@ proc required_env { name } {
 
 set hold_margin 1.0
 set spare_ps 4.0
-set per_buffer_ps 10.0
-set most_buffers 4
+set per_buffer_ps 5.0
+set most_buffers 6
 set buffer_cell BUFx2_ASAP7_75t_R
 
 set suppressions [file join [required_env PLATFORM_DIR] liberty_suppressions.tcl]
