@@ -47,7 +47,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/post_clock_tree.tcl
 ROUTE_INPUTS := flow/global_route.tcl flow/eco_shift.tcl flow/eco_delay.tcl flow/eco.tcl constraints/shift.sdc
 ECO_ROUTED_INPUTS := flow/eco_routed.tcl flow/eco_routed_fixes.tcl flow/eco_hold_buffers.tcl scripts/eco_routed_corner.tcl \
   eco/route.tcl eco/route_scratch.tcl eco/route_wires.tcl eco/route_check.tcl constraints/func.sdc constraints/shift.sdc
-FINISH_INPUTS := flow/supply_rc.tcl
+FINISH_INPUTS := flow/finish.tcl flow/supply_rc.tcl
 
 define digest
 $(shell mkdir -p $(DIGESTS) && cd $(SOURCE) && \

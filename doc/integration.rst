@@ -10,109 +10,84 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-These notes are for release 1.2. Release 1.2 is release 1.1 with one
-functional ECO on its final routed database; the section Release 1.2 below
-says what changed. Every figure in the other sections comes from run 14, one
-``make signoff`` of commit 9756fe9 from an empty build (release 1.1), unless
-another run is named; run 19 rebuilt release 1.1 with the same figures, and
-where release 1.2's figure differs, the section Release 1.2 gives it. What is
-still open is listed at the end, with its figure.
+These notes are for release 2.0, a new base. Every figure comes from run 22,
+the ``make signoff`` that built release 2.0 (commit «REL20»), unless another
+run is named. The section Release 2.0 says what changed since releases 1.1
+and 1.2. What is still open is listed at the end, with its figure.
 
 
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 changes one behaviour: an event in the cycle of a counter's
-clearing write is counted, so the counter reads 1 after the write instead of 0
-(Cell switch interface, Counters, which also gives the counters whose event and
-clear cannot meet in one cycle, with the reason). It applies to every RC
-counter. A clearing write without an event still gives 0, and saturation at
-0xFFFF is unchanged. Software that reads and clears the error counters while
-traffic runs no longer loses the event of the clearing cycle. Every figure of
-this section comes from run 19, one ``make signoff`` of commit ef76c40 from
-an empty build, which signed off both releases (SIGNOFF PASS on each).
+Release 2.0 is built again from synthesis, from release 1.1's RTL with release
+1.2's change folded in, on the same outline, floorplan, pins and clock
+structure, and it carries spare cells for metal-only fixes.
 
 Ports and registers
 -------------------
 
-No port changed: the 856 signal pins keep their names, directions, layers,
-shapes and places (sign-off's frozen items pins and pin order, and the
-abstract, which is the same file as release 1.1's). No register address, field
-or access type changed; only the value that an RC counter holds after a
-clearing write in the cycle of its event.
-
-What the change is in the layout
---------------------------------
-
-The ECO changed the next state of bit 0 of 68 counter registers in the
-register port. It added 292 cells and removed 130, all in the register port's
-area (the layout picture of run 19), moved and resized none, and routed 1,100
-nets again (1,219 nets with a changed or rerouted wire in sign-off's count),
-holding every other wire. 24 of the rerouted nets are leaf nets of the
-clk_core tree that ran on M1 or M2 over a new cell. The tree's cells and
-connections are those of release 1.1.
-
-.. list-table:: Figures that moved, release 1.1 (run 14) and release 1.2 (run 19)
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - release 1.1
-     - release 1.2
-   * - clk_core insertion at SS, latest sink
-     - 328.5 ps
-     - 330.5 ps
-   * - mean clk_core arrival at the registers, SS (sign-off)
-     - 292.0 ps
-     - 294.0 ps
-   * - clk_core skew at SS
-     - 64.7 ps
-     - 64.7 ps
-   * - worst setup and hold slack, SS; hold, FF
-     - +3.7, +3.7; +4.0 ps
-     - +3.7, +3.7; +4.1 ps
-   * - lane 4 RX setup slack at FF (lane margin table)
-     - 114.3 ps
-     - 114.2 ps
-   * - standard cells placed, cell area
-     - 74,833, 11,354 µm²
-     - 74,995, 11,366 µm²
-   * - power at SS, workload (estimate)
-     - 119.0 mW
-     - 119.0 mW
-
-Every other figure of these notes, and every other value of the per-lane margin
-table, is the same in both releases.
+No port, register address or field changed since release 1.1. One behaviour
+changed in release 1.2 and is kept: an event in the cycle of a counter's
+clearing write is counted, so the counter reads 1 after the write instead of
+0 (Cell switch interface, Counters). It applies to every RC counter. A
+clearing write without an event still gives 0, and saturation at 0xFFFF is
+unchanged. Software that reads and clears the error counters while traffic
+runs no longer loses an event that falls on the clearing edge.
 
 Hand-off views
 --------------
 
-All views are written again from the ECO database. Compared file by file with
-release 1.1's views of run 19:
+Every view is written from the new base. Compared with release 1.2's views
+(run 19):
 
-- cell_switch.lef is the same file.
-- cell_switch.gds, cell_switch.v and cell_switch.spef differ, by the ECO's
-  cells and wires.
-- cell_switch_func.sdc and cell_switch_shift.sdc differ only in the register
-  that -reference_pin names for the port budgets (the clk_core sink whose
-  arrival is nearest the mean; u_crossbar/out_data[565] in place of
-  u_circuit_table/table_bits[2360]). Every delay value is the same.
-- The timing models differ. With clk_core about 2 ps later at the registers,
-  clock-to-output arcs are about 2 ps longer and input setup arcs about 2 ps
-  shorter (at most 6.6 ps on any arc of the functional models, on scan_in[26]).
-  In the shift-mode models, where core_rst_n reaches the registers directly,
-  its setup arc at SS is 503.9 ps against 483.7 ps (TT: 17.8 ps longer),
-  because the ECO's cells add loads to the core reset's nets. Time your level
-  with the release 1.2 models.
+«VIEWS_DIFF»
+
+Time your level with the release 2.0 models; the figures of the other
+sections are run 22's.
 
 Spare cells
 -----------
 
-Release 1.1 was built without spare cells, so this ECO placed new cells and
-changed the base layers as well as the metal: every mask of the block changed.
-A later ECO can be metal-only only if spare cells, with their inputs tied, are
-designed into a new base; until then each change needs a new set of base
-masks.
+The block carries 442 spare cells in 26 clusters: in each cluster two INVx2,
+one BUFx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1,
+OAI22x1, XOR2x1 and XNOR2x1, two SDFHx1 flip-flops, and one TIELOx1 and one
+TIEHIx1 that hold the cluster's inputs (390 spares and 52 ties, 58.0 µm²,
+all LVT). The clusters are spread over the standard-cell rows so that every
+point of them is within 55 µm (Manhattan) of a spare of each kind, and within
+29 µm in the register port (x 120 to 206 µm, y 56 to 97 µm) and at the output
+selects (x 82 to 185 µm, y 12 to 52 µm). None stands in the lane rows below
+the register files (y under 16.16 µm), in the clock spine band (y 70.0 to
+75.6 µm) or in the clock trunk's column at the east end. The specification,
+section Spare cells, derives the kinds, counts and distances.
+
+cell_switch_spares.csv among the hand-off views lists each spare (kind,
+instance, cell, cluster, lower-left corner in µm, orientation); the
+repository keeps the copy of run 22 as doc/spare_cells.csv. The cells are
+named spare_<cluster>_<kind>_<n> and spare_<cluster>_tielo or _tiehi, so that
+``get_cells spare_*`` finds them. Every input is on its own cluster's tie,
+every output is open, the combinational spares and ties are dont_touch, and
+the flip-flops have CLK, D, SE and SI tied low and are in no scan chain.
+
+A metal-only fix uses them as follows:
+
+- It changes only the routing layers M2 to M7 and the vias V1 to V6. The
+  cells, their places, the fill and the power grid stay as they are.
+- For each spare input that it uses, it removes that pin's connection to the
+  tie: the tie net's wire to the pin is cut back, and the pin joins the new
+  net. An output joins the net that it is to drive once the net's old driver
+  is cut away from it.
+- A spare flip-flop's CLK goes from the tie to the nearest clk_core leaf net.
+  SE and SI stay tied, so the chains, the shift time and the patterns do not
+  change. Its synchronous reset is made with a spare NOR2 or AOI21 in front
+  of D from the core's synchronized reset, as the design's other registers do.
+- The hand-off views are then written again, as for any release.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit c4dfdc7) made the counter change as an ECO on release
+1.1's routed database, without spare cells, so it changed the base layers as
+well as the metal. Its integration notes are in that commit.
 
 
 Outline and pins

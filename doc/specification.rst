@@ -725,7 +725,7 @@ swaps. Each ASAP7 cell has an SLVT, an LVT and an RVT twin of the same size
 and pin shapes, so a swap moves an edge by a few picoseconds and leaves every
 wire as it is. Only the GDS is streamed again. The stage runs between detailed
 routing and the finish step, starts each time from the router's own database
-(5_3_fillcell.odb) and rewrites 5_route.odb. It has three steps.
+(5_3_fillcell.odb) and rewrites 5_route.odb. It has four steps.
 
 1. flow/eco_routed.tcl extracts the parasitics with OpenRCX and the platform's
    rules, as the final report does, and times the TX pins in six sessions
@@ -746,6 +746,18 @@ routing and the finish step, starts each time from the router's own database
    hold miss under 1 ps to its RVT twin, which takes its data later, and keeps
    the swap only where the endpoint then has 1 ps. Last, it times setup and
    hold at SS, TT and FF in both modes and fails on any negative slack.
+4. From release 2.0, a hold miss that no swap mends, an input of a macro or a
+   flip-flop whose RVT twin still misses the 1 ps, is written to a list
+   instead of failing step 3. flow/eco_hold_buffers.tcl puts BUFx2 RVT
+   buffers ahead of each such pin, one for each 5 ps short of 1 ps with 4 ps
+   to spare (at most six), legalizes them with every other cell locked, and
+   fills what they leave of the fill cells that they displace with fill cells
+   of the same threshold voltage. eco/route.tcl, which release 1.2's ECO
+   built, then routes the nets whose pins changed, and the held nets that run
+   on M1 or M2 over a new buffer, alone in a scratch session and splices them
+   into the database, holding every other wire; it checks that every held net
+   is unchanged. OpenRCX extracts again, and step 3 runs once more with no
+   buffers allowed, so any miss left fails the stage. «HOLD_RUN»
 
 Step 1 fails, and writes nothing, if the worst TX slack of a corner or the
 floor of a lane falls, if any other endpoint's worst slack falls, if the
@@ -794,8 +806,8 @@ shows the size of the steps.
      - -0.9 / +1.3
      - -0.6 / +0.7
 
-A swap that needs new wires (a larger cell, an added buffer) is not part of the
-stage. A routed database still holds the global router's guides for every net,
+Apart from the hold buffers of step 4, a swap that needs new wires (a larger
+cell, an added buffer) is not part of the stage. A routed database still holds the global router's guides for every net,
 so a plain detailed route after such a change lays a second route over every
 net. The cause is known, but an incremental reroute of a few nets did not fit
 in 10 GB on this design, and it is left out of the flow.

@@ -86,4 +86,4 @@ export ECO_SHIFT_SDC = $(SOURCE_DIR)/constraints/shift.sdc
 export ECO_DELAY_PROC = $(FLOW_DIR)/eco_delay.tcl
 
 # Finish
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl

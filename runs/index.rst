@@ -188,7 +188,25 @@ read.
      - 0
      - 0 markers outside the stock classes, both
      - ECO: 292 cells added, 130 removed, 1,219 nets rerouted; 74,995 cells; bench 16.9 s and 21.0 s
-
+   * - 20, make signoff of release 2.0's first flow, from an empty build
+     - c6d8fcf
+     - detailed route, then stopped in the routed fixes
+     - TX +4.31 at SS after tuning (-0.18 before)
+     - not timed by sign-off
+     - -17.6 at FF (lane 3 register-file input), no swap mends it
+     - 0
+     - not run
+     - 442 spare cells in 26 clusters; spare check 32 of 32 on the placed database
+   * - 21, hold buffers by hand on run 20's routed database, trials
+     - 63421fb, 661e6b6, 25515f6
+     - routed fixes
+     - +1.47 at SS (reset synchronizer to a TX launch flip-flop)
+     - 0
+     - +2.85 at FF
+     - 0 in the route of the changed nets
+     - 0 route violations, every held net unchanged
+     - 12 hold buffers, 38 nets routed again
+«RUN22_ROW»
 The records below give the cause and the fix of each.
 
 .. toctree::
@@ -209,3 +227,6 @@ The records below give the cause and the fix of each.
    run17_signoff
    run18_eco_rerun
    run19_signoff
+   run20_signoff
+   run21_hold_buffer_trials
+   run22_signoff
