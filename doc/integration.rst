@@ -10,9 +10,12 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-These notes are for release 2.0, a new base. Every figure comes from run 22,
-the ``make signoff`` that built release 2.0 (commit «REL20»), unless another
-run is named. The section Release 2.0 says what changed since releases 1.1
+These notes are for release 2.0, a new base, which is not signed off yet:
+sign-off fails one item, the port-register clock skew of clk_core at SS
+(49.8 ps against 47.05 ps), and the clk_core insertion misses the
+specification's 350 ps by 1.5 ps (Open items). Every figure comes from run 22,
+which built release 2.0 with the flow of dcc0fa9, unless another run is
+named. The section Release 2.0 says what changed since releases 1.1
 and 1.2. What is still open is listed at the end, with its figure.
 
 
@@ -40,7 +43,16 @@ Hand-off views
 Every view is written from the new base. Compared with release 1.2's views
 (run 19):
 
-«VIEWS_DIFF»
+- cell_switch.lef is the same file: outline, pins and supply straps are
+  unchanged.
+- cell_switch.gds, cell_switch.v and cell_switch.spef differ: the design was
+  placed and routed again and carries the spare cells.
+- cell_switch_func.sdc and cell_switch_shift.sdc differ only in the registers
+  that -reference_pin names for the port budgets (the sink of each clock
+  whose arrival is nearest the mean). Every delay value is the same.
+- The timing models differ throughout, since the tree and the paths were
+  built again; clk_core reaches the registers about 16 ps later on average.
+- cell_switch_spares.csv is new (Spare cells below).
 
 Time your level with the release 2.0 models; the figures of the other
 sections are run 22's.
@@ -179,25 +191,27 @@ SS, also run at FF for this table).
      - FF earliest (ps)
      - FF latest (ps)
    * - rising-edge registers
-     - 263.9
-     - 328.5
-     - 187.4
-     - 235.9
+     - 276.1
+     - 351.5
+     - 198.0
+     - 256.1
    * - falling-edge registers (TX launch)
-     - 286.3
-     - 292.1
-     - 197.4
-     - 203.2
+     - 300.3
+     - 313.2
+     - 210.0
+     - 221.3
    * - SRAM and register-file clocks
-     - 263.8
-     - 290.5
-     - 183.4
-     - 206.3
+     - 277.7
+     - 308.7
+     - 195.2
+     - 221.6
 
-The specification's limit on insertion is 350 ps at SS, which the latest sinks,
-circuit-table registers, meet at 328.5 ps. The skew of 64.7 ps at SS is within
-its 80 ps limit, and 52.5 ps at FF. The earliest sinks are the clocks of
-two schedule SRAMs. The timing models' arcs count from the clk_core pin and so include this
+The specification's limit on insertion is 350 ps at SS. In release 2.0 the
+latest sinks, crossbar output registers, come at 351.5 ps, 1.5 ps over it
+(open, see Open items); releases 1.1 and 1.2 had 328.5 and 330.5 ps. The skew
+of 75.4 ps at SS is within its 80 ps limit, and 60.9 ps at FF. The earliest
+sinks are TX launch flip-flops of lane 7 at SS and a schedule SRAM's clock at
+FF. The timing models' arcs count from the clk_core pin and so include this
 insertion. Balance your tree against the block's port timing in the models
 rather than against one figure of the table.
 
@@ -259,7 +273,7 @@ root, so the skew between a data pin and its tx_fclk<i> is set inside the
 block and shared clock path earns its credit down to the lane root. The
 forwarded clock's own pin has one more buffer, which puts its edge near the
 middle of the data edges. After routing, the output stages were tuned by
-threshold-voltage swaps within the same cells (159 swaps in all), which moved
+threshold-voltage swaps within the same cells (90 swaps in all), which moved
 the pins' edges by a few picoseconds without changing a wire. The RX pins are center-aligned DDR. The capture
 flip-flops of a lane are two buffers from its rx_fclk<i> pin, and each data
 bit reaches its flip-flop through its port buffer and two delay buffers. Keep the 35 wires of each lane matched in length and load between the
@@ -282,17 +296,20 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-The table is release 1.2's, from run 19. Release 1.1's (run 14, and run 19's
-rebuild of it) differs in one value only: lane 4's RX setup slack at FF is
-114.3 ps there.
+The table is release 2.0's, from run 22. Against release 1.2's (run 19),
+every lane's worst margin is the same or larger: RX setup slack at SS at least
+78.9 ps (76.2), RX hold slack at least 132.6 ps (130.0), the TX skew margin
+at least 12.7 ps at SS (11.7) and 34.7 ps at FF (33.6).
 
-In run 14 and in both releases of run 19, every lane meets both targets at SS and FF. The RX skew is +2.4 to
-+28.4 ps at SS and -10.5 to +6.1 ps at FF, and the TX skew -48.3 to +26.3 ps
-at SS and -26.4 to +15.3 ps at FF. RX setup slack is 76.2 to 84.4 ps and hold
-slack 130.0 to 139.5 ps at SS. Sign-off's own window for the TX pins, ±60 ps
-less its uncertainties, is tighter on the lag side. Every pin meets it, with
-3.7 ps to spare on the lag side (tx_data0[29]) and 3.7 ps on the lead side
-(tx_data0[19]) at SS.
+In run 22 every lane meets both targets at SS and FF. The RX skew is +3.3 to
++26.3 ps at SS and -8.5 to +3.7 ps at FF, and the TX skew -47.3 to +25.7 ps at
+SS and -25.3 to +16.7 ps at FF. RX setup slack is 78.9 to 87.0 ps and hold
+slack 132.6 to 137.4 ps at SS. Sign-off's own window for the TX pins, ±60 ps
+less its uncertainties, is tighter on the lag side. Every pin meets it in run 22. The
+routed-fix stage, which times the TX pins one corner at a time as sign-off
+does, left a worst TX slack of 4.31 ps at SS (releases 1.1 and 1.2: 3.7 ps at
+sign-off); sign-off's worst setup slack at SS is elsewhere (see the README's
+targets table).
 
 
 Resets
@@ -382,7 +399,7 @@ flip-flops of one clock and edge.
      - rx_fclk<i>, rising
      - 236
 
-That is 12,864 flip-flops (run 14), and the longest chain shifts in 7.39 µs at 100 MHz.
+That is 12,864 flip-flops (run 22, as in releases 1.1 and 1.2; the 52 spare flip-flops are in no chain), and the longest chain shifts in 7.39 µs at 100 MHz.
 Every scan flip-flop of the kit passes its value inverted, so a bit leaves
 scan_out[k] inverted once for every flip-flop of chain k. The shift through
 every chain is simulated on the final database by scripts/scan_shift.tcl.
@@ -391,8 +408,8 @@ every chain is simulated on the final database by scripts/scan_shift.tcl.
 Power
 =====
 
-On the sustained workload of the testbench, the block draws 119.0 mW at SS
-(run 14)
+On the sustained workload of the testbench, the block draws 119.1 mW at SS
+(run 22; 119.0 mW in releases 1.1 and 1.2)
 (the power check of signoff). That figure takes the specification's assumed macro power
 (3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
 on top of the macro views' own clock-pin energy, and rests on typical-only
@@ -410,8 +427,10 @@ The analysis feeds each bump at points every 2 µm along those straps.
 
 The specification's 3% is the block's own share, from the pads to the cell
 rails, and drop above the pads is yours. If your bumps do not land as assumed,
-the drop must be computed again. In run 14 the static drop at SS was 1.58% on
-VDD and 1.99% on VSS with the pad feed above (signoff ir). With one point a
+the drop must be computed again. In run 22 the static drop at SS was 2.01% on
+VDD and 2.42% on VSS with the pad feed above (signoff ir), both worst at a
+clock leaf buffer at (125.9, 20.3) µm in the south band; release 1.1 had
+1.58% and 1.99%. The cause of the rise was not isolated. With one point a
 bump, the same grid gave 2.92% and 2.35% on a copy of run 8's database, which
 still keeps the block within 3%, with little margin.
 
@@ -462,7 +481,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. On run 14 the views passed all 55 checks, and in run 19 those of both releases did. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 14 the views passed all 55 checks, in run 19 those of both releases did, and in run 22 the views of release 2.0 passed all 55 as well (the check run by hand on run 22's final database, beside make signoff's own run of it). The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -478,8 +497,8 @@ The check compares each view with the database and fails on any difference:
        pins; the VDD and VSS shapes against the M8 and M9 straps; an
        obstruction over the outline on every layer below M8
    * - netlist
-     - ports bit by bit with their directions; instances by master, 195,520
-       in all
+     - ports bit by bit with their directions; instances by master, 196,030
+       in all (run 22)
    * - timing models
      - ports bit by bit against the netlist; an arc from an input to every
        output; the mean clock-to-output falling from SS to TT to FF
@@ -501,7 +520,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 19, each with its figure.
+These items are open in run 22, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -509,13 +528,29 @@ These items are open in run 19, each with its figure.
 
    * - item
      - figure
+   * - clk_core insertion
+     - 351.5 ps at SS against the specification's 350 ps (328.5 ps in
+       releases 1.1 and 1.2). The rebuilt tree comes about 23 ps later at
+       every kind of sink; every clock buffer is SLVT already, so no swap on
+       the routed database recovers it. Your clock spine must allow for it:
+       the timing models count from the clk_core pin and include it.
    * - placed cells
-     - 74,995 standard cells in release 1.2 (74,833 in release 1.1) against
-       about 50,000 planned, in the planned outline at 55.5% utilization
+     - 75,537 standard cells in release 2.0 (74,995 in release 1.2) against
+       about 50,000 planned, in the planned outline at 55.7% utilization
    * - macro views
      - the SRAM and register-file views are typical-only, so every figure at
        SS and FF that passes through a macro, and the power, is an estimate
-
-The bench's run time, open in run 14 at 42.6 s against 40 s, is no longer
-open: its nine runs took 16.9 s (release 1.1) and 21.0 s (release 1.2) in
-run 19's sign-off, beside the other checks.
+   * - spare tie net names
+     - the placement stage names each spare cluster's tie net like its tie
+       cell (spare_c00_tielo); the finish step renames them
+       (spare_c00_tielo_net) before the final database, so the views carry
+       the new names. A next base should name them so at creation
+   * - release run
+     - run 22 was not one ``make signoff`` from an empty build. Synthesis to
+       detailed routing come from run 20 (c6d8fcf, empty build), the routed
+       fixes from ``make signoff`` of 25515f6 in that build, and the finish,
+       views, sign-off and own checks from ``make signoff`` of dcc0fa9 in a
+       copy of it. Each stage's inputs are the same files in those commits
+       and in the release commit, and make redid a stage only where they
+       changed; a single run of the release commit on an empty build was not
+       made

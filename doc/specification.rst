@@ -757,7 +757,17 @@ routing and the finish step, starts each time from the router's own database
    on M1 or M2 over a new buffer, alone in a scratch session and splices them
    into the database, holding every other wire; it checks that every held net
    is unchanged. OpenRCX extracts again, and step 3 runs once more with no
-   buffers allowed, so any miss left fails the stage. «HOLD_RUN»
+   buffers allowed, so any miss left fails the stage. Run 22
+   was the first to need it. Five endpoints missed at FF: two write-data
+   inputs of lane 3's register file (-17.60 and -4.05 ps), the RESETN pins
+   of the core reset synchronizer in shift mode (-4.19 and -4.36 ps), and a
+   crossbar scan input (+0.14 ps). They took 12 buffers (5, 2, 2, 2 and 1),
+   and 16 nets with changed pins and 22 held nets over the buffers were
+   routed with no violation, every other held net unchanged. After it no
+   endpoint was under 1 ps at FF in either mode, and the worst setup at SS
+   fell from 3.68 to 1.47 ps, because the synchronizer's clock leaf, one of
+   the held nets routed again, brings its clock 1.66 ps later (Run 21's
+   record).
 
 Step 1 fails, and writes nothing, if the worst TX slack of a corner or the
 floor of a lane falls, if any other endpoint's worst slack falls, if the

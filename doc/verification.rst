@@ -523,11 +523,20 @@ patched copy as they stand. They were not run again. No mutant of the draw fell
 in the changed lines of rtl/register_port.sv.
 
 That comparison ran neither the gate-level check, the lock check nor any
-check after synthesis. The ECO's configuration, signoff/cell_switch_eco.toml,
-now runs every check of sign-off on the patched copy and the ECO database. In
+check after synthesis. The ECO's configuration of release 1.2, signoff/cell_switch_eco.toml (c4dfdc7),
+ran every check of sign-off on the patched copy and the ECO database. In
 run 19 it gave: bench 9 of 9 runs (rtl_simulation_s 21.0 s), coverage 99.6%
 and 99.2%, mutants 29 of 30 and 19 of 20 (the same two survivors), gate-level
 simulation 18 of 18 on the patched synthesized netlist and on the ECO's final
 netlist, equiv 12,911 of 12,911 registers proved against the patched netlist,
 and rtl 7 of 7 items against the patched RTL. The counting edges of the counters outside the table above come from the RTL and
 are not exercised by the testbench.
+
+Release 2.0 carries the change in rtl/ and tb/. Its sign-off in run 22 gave:
+bench 21 of 21 items, rtl_simulation_s 22.5 s; coverage 3 of 3 items (99.6% of lines, 99.2% of branches);
+mutants 29 of 30 and 19 of 20 caught; gate-level simulation 18 of 18 items on the synthesized and
+the final netlists; equiv 6 of 6 items on the final netlist against the
+synthesized one; rtl 7 of 7 items, with 106 of 41,197 compare points (the
+framers' CRC registers and the bits fed from them) resting on random runs.
+The bench's clear-case (``make check-bench-clear-case``) failed as it must,
+on the five counters.

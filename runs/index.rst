@@ -206,7 +206,15 @@ read.
      - 0 in the route of the changed nets
      - 0 route violations, every held net unchanged
      - 12 hold buffers, 38 nets routed again
-«RUN22_ROW»
+   * - 22, release 2.0: routed fixes with hold buffers, finish, views, sign-off, in run 20's build
+     - 25515f6 (routed fixes), dcc0fa9 (finish onward)
+     - every stage from run 20, sign-off with --record, own checks
+     - +1.5 at SS; SIGNOFF FAIL on clocks (port skew 49.8 against 47.05 ps)
+     - 0
+     - +4.7 at SS, +2.9 at FF
+     - 0
+     - 0 markers outside the stock classes
+     - 75,537 cells, 442 spares; clk_core insertion 351.5 ps (limit 350); bench 22.5 s
 The records below give the cause and the fix of each.
 
 .. toctree::
