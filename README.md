@@ -72,13 +72,14 @@ detailed router's result depends on them):
 
 | release | commit | what it is | run |
 |---|---|---|---|
-| 2.0, not signed off | the commit that records run 22 | new base: release 1.2's RTL, spare cells, closed again from synthesis; SIGNOFF FAIL on clock port skew | runs 20 to 22 |
+| 2.0, not signed off | 10565e0 (flow of dcc0fa9) | new base: release 1.2's RTL, spare cells, closed again from synthesis; SIGNOFF FAIL on clock port skew | runs 20 to 22 |
 | 1.2 | c4dfdc7 | release 1.1 with the counter-clear ECO on its routed database (flow, ECO stage and configurations of ef76c40) | run 19 |
 | 1.1 | c1b15e3 | the flow of 9756fe9 with the documents filled in from run 14 | runs 14 and 19 |
 | 1.0 | 97685fd | missed the clk_core insertion by 1.6 ps | run 12 |
 
-Release 2.0 has no signed-off commit yet. The commit that records run 22 holds its flow (that of dcc0fa9), its
-run records and the hand-off tables; it gave SIGNOFF FAIL on the clocks check, as State says.
+Release 2.0 has no signed-off commit yet. Commit 10565e0 records run 22, with the flow of dcc0fa9 (no flow input
+changed after it), the run records and the spare table, and 03f4d19 adds run 22's lane margin table; the flow gave
+SIGNOFF FAIL on the clocks check, as State says.
 
 ## RTL freeze
 
