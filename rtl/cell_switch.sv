@@ -161,6 +161,7 @@ module cell_switch
   logic       timer_outside;
   logic       timer_reacquired;
   logic       grid_acquired;
+  logic       timer_lock_drop;
 
   slot_timer u_slot_timer (
     .clk_core        (clk_core),
@@ -179,7 +180,8 @@ module cell_switch
     .missed_event    (timer_missed),
     .outside_event   (timer_outside),
     .reacquire_event (timer_reacquired),
-    .acquire_event   (grid_acquired)
+    .acquire_event   (grid_acquired),
+    .lock_drop       (timer_lock_drop)
   );
 
   // Crossbar inputs: lanes 0 to 7, local injection 8
@@ -504,6 +506,7 @@ module cell_switch
     .timer_missed         (timer_missed),
     .timer_outside        (timer_outside),
     .timer_reacquired     (timer_reacquired),
+    .timer_lock_drop      (timer_lock_drop),
     .lane_program         (lane_program),
     .lane_read_slot       (lane_read_slot),
     .lane_delineated      (lane_delineated),

@@ -54,6 +54,7 @@ package cell_switch_pkg;
   localparam logic [15:0] REG_CIRCUIT_BASE = 16'h0200;
   localparam logic [15:0] REG_SCHEDULE_BASE = 16'h8000;
 
-  localparam logic [31:0] SWITCH_ID = 32'h4353_5701;
+  // Identification, block revision in [7:0]
+  localparam logic [31:0] SWITCH_ID = 32'h4353_5703;
 
 endpackage

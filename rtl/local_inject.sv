@@ -123,7 +123,6 @@ module local_inject
   logic         look_issue;
   logic         look_result;
   logic         result_ok;
-  logic         result_flushed;
 
   // Shared queue read port and write ports
   logic [QUEUE_BITS-1:0] port_index;
@@ -298,7 +297,6 @@ module local_inject
   assign look_issue = !enq_req && (entry_state[look_ptr] != ENTRY_IDLE) && !entry_looked[look_ptr];
   assign look_result = enq_req && enq_done;
   assign result_ok = enq_valid && (enq_input == LOCAL_INPUT) && queue_exists(enq_queue);
-  assign result_flushed = flush_now && (enq_queue == flush_queue);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -563,7 +561,8 @@ module local_inject
     end
   end
 
-  // Drop a cut cell, a failed lookup and a cell whose queue is flushed before it is appended
+  // Drop a cut cell and a failed lookup. A flush leaves a looked-up cell alone: the cell is judged
+  // by its lookup and appended after the flush.
   always_ff @(posedge clk_core) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (in_begin && (begin_entry == 2'(e))) begin
@@ -577,12 +576,9 @@ module local_inject
         if (look_result && (look_ptr == 2'(e))) begin
           entry_looked[e] <= 1'b1;
           entry_queue[e] <= enq_queue;
-          if (!result_ok || result_flushed) begin
+          if (!result_ok) begin
             entry_bad[e] <= 1'b1;
           end
-        end
-        if (flush_now && entry_looked[e] && (entry_queue[e] == flush_queue)) begin
-          entry_bad[e] <= 1'b1;
         end
       end
       if (pop_now && (pop_entry == 2'(e))) begin

@@ -22,6 +22,7 @@ module register_port
   input  logic                   timer_missed,
   input  logic                   timer_outside,
   input  logic                   timer_reacquired,
+  input  logic                   timer_lock_drop,
   output logic [LANES-1:0]       lane_program,
   output logic [LANES-1:0][9:0]  lane_read_slot,
   input  logic [LANES-1:0]       lane_delineated,
@@ -142,6 +143,7 @@ module register_port
 
   // Writable registers and counters
   logic [31:0] scratch;
+  logic        lock_lost;
   logic        write_stage;
   logic [COUNTERS-1:0][15:0] counter;
   logic [COUNTERS-1:0] counter_event;
@@ -418,6 +420,17 @@ module register_port
     end
   end
 
+  // Hold lock lost until cleared
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      lock_lost <= 1'b0;
+    end else if (timer_lock_drop) begin
+      lock_lost <= 1'b1;
+    end else if (write_stage && hit_misc && (access_addr[2:0] == 3'd1) && access_wdata[1]) begin
+      lock_lost <= 1'b0;
+    end
+  end
+
   // Collect the events
   always_comb begin
     counter_event[0] = timer_missed;
@@ -465,7 +478,7 @@ module register_port
   always_comb begin
     misc_word[0] = SWITCH_ID;
     misc_word[1] = 32'd0;
-    misc_word[2] = {29'd0, locked, page, commit_pending};
+    misc_word[2] = {28'd0, lock_lost, locked, page, commit_pending};
     misc_word[3] = scratch;
     for (int k = 0; k < 4; k++) begin
       misc_word[4 + k] = {16'd0, counter[k]};

@@ -19,7 +19,8 @@ module slot_timer
   output logic       missed_event,
   output logic       outside_event,
   output logic       reacquire_event,
-  output logic       acquire_event
+  output logic       acquire_event,
+  output logic       lock_drop
 );
 
   localparam logic [9:0] BEFORE_GUARD = 10'(GUARD_SLOT - 1);
@@ -94,6 +95,9 @@ module slot_timer
 
   // Drop lock on the fourth miss in a row, so the window never passes 4 cycles
   assign lose = miss && (missed == 2'd3);
+
+  // Report the drop for STATUS
+  assign lock_drop = lose;
 
   // Find slot transitions
   assign advance = slot_end && !acquire;

@@ -545,6 +545,33 @@ package cell_switch_model_pkg;
     return event_edge >= 0 ? 1 : 0;
   endfunction
 
+  // Lock lost, STATUS bit 3
+  bit expected_lock_lost = 0;
+
+  function automatic void lock_drop();
+    expected_lock_lost = 1;
+  endfunction
+
+  function automatic void control_write(logic [31:0] data);
+    if (data[1])
+      expected_lock_lost = 0;
+  endfunction
+
+  // Clearing write with a loss of lock a number of edges after the write's own edge
+  // A loss on the write's edge is kept, as a counter keeps its event, so the bit stays set.
+  function automatic void lock_lost_clear_and_drop(int drop_edge);
+    expected_lock_lost = drop_edge >= 0;
+  endfunction
+
+  // Bit seen by a read a number of edges after the loss, since a read returns the value from before its edge
+  function automatic bit lock_lost_read(int after_drop);
+    return after_drop > 0;
+  endfunction
+
+  function automatic logic [31:0] status_word(bit commit_pending, int page, bit locked, bit lock_lost);
+    return {28'd0, lock_lost, locked, page[0], commit_pending};
+  endfunction
+
   // One expected output cell
   typedef struct {
     int kind;
@@ -935,6 +962,7 @@ package cell_switch_model_pkg;
     local_reset();
     counters_reset();
     page_reset(0, 0);
+    expected_lock_lost = 0;
     receive_expect.delete();
     receive_seen.delete();
     receive_delivered = 0;
