@@ -493,7 +493,7 @@ check-early: ci-flow
 
 # Continuous integration
 .PHONY: ci
-ci: check-function check-bench-cases check-bench-clear-case ci-flow check-floorplan-cases check-spares-cases check-early
+ci: check-function check-bench-cases check-bench-clear-case check-bench-flush-case ci-flow check-floorplan-cases check-spares-cases check-early
 
 # Spare cells
 # The cluster centres in flow/spare_clusters.json are generated from the floorplan by scripts/spare_plan.py. The
@@ -554,308 +554,28 @@ spare-picture: $(STAMPS)/finish
 check-bench-clear-case:
 	scripts/bench_clear_case.sh build/cases/bench_clear
 
-# Metal fix of release 2.1
-# The patch in eco/ goes onto a copy of the sources, which is synthesized on its own for sign-off's equivalence check.
-# The layout change is made on release 2.0's final database by metal alone: eco/spare_map.tsv joins spare cells of
-# cluster c19, the changed nets are routed on their own while every other wire is held, and the cells stay as they are.
-ECO := $(BUILD)/eco
-ECO_SOURCE := build/eco/src
-ECO_RESULTS := $(WORK)/results/asap7/cell_switch/eco
-ECO_LOGS := $(WORK)/logs/asap7/cell_switch/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/config.mk \
-  WORK_HOME=$(WORK) \
-  FLOW_VARIANT=eco \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ECO_SOURCE_INPUTS := eco/revision_lock_lost.patch scripts/eco_source.sh design.json rtl rtl/models tb constraints flow \
-  scripts
-ECO_STAGE_INPUTS := eco/spare_map.tsv eco/spare_connect.tcl eco/metal_check.tcl eco/route.tcl eco/route_scratch.tcl \
-  eco/route_check.tcl eco/route_wires.tcl flow/spare_plan.json
+# Bench on the RTL before the flush change
+# A copy of the sources with tests/cases/flush_drops_looked_cell.patch, which puts back release 2.1's drop of a
+# looked-up cell whose queue is flushed before its commit, must fail the inject test's check of a flush between lookup
+# and commit.
+.PHONY: check-bench-flush-case
+check-bench-flush-case:
+	scripts/bench_flush_case.sh build/cases/bench_flush
 
-# Layers that the metal fix may change, as the specification's metal-only rule states them
-ECO_METALS := M2,M3,M4,M5,M6,M7
-ECO_CUTS := V1,V2,V3,V4,V5,V6
-
-# Digest files of the checkout
-define checkout_digest
-$(shell mkdir -p $(DIGESTS) && \
-  find $(2) -maxdepth 1 -type f 2>&1 | LC_ALL=C sort | while read -r name; do \
-    if [ -f "$$name" ]; then sha256sum "$$name"; else echo "missing $$name"; fi; done > $(DIGESTS)/$(1).new.$$$$ && \
-  { cmp -s $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1) && rm $(DIGESTS)/$(1).new.$$$$ || mv $(DIGESTS)/$(1).new.$$$$ $(DIGESTS)/$(1); })
-endef
-
-$(call checkout_digest,eco_source,$(ECO_SOURCE_INPUTS))
-$(call checkout_digest,eco_stage,$(ECO_STAGE_INPUTS))
-
-# Patched copy of the sources
-.PHONY: eco-source
-eco-source: $(STAMPS)/eco_source
-
-$(STAMPS)/eco_source: $(DIGESTS)/eco_source
-	scripts/eco_source.sh $(ECO_SOURCE)
-	mkdir -p $(STAMPS)
-	touch $@
-
-# Synthesis of the patched RTL with the flow's own settings
-$(STAMPS)/eco_synth: $(STAMPS)/eco_source $(STAMPS)/synth
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
-	touch $@
-
-.PHONY: eco-synth
-eco-synth: $(STAMPS)/eco_synth
-
-# Netlist for the fix's equivalence check: the modules that the patch changes from the patched RTL's synthesis, every
-# other module from release 2.0's
-# ABC builds some unchanged modules (the framers' CRC trees among them) a little differently in the second synthesis,
-# and the equivalence check leaves 52 of their registers undecided against that netlist (run 26); the rtl check still
-# proves the final netlist against the patched RTL as a whole.
-ECO_CHANGED_MODULES := register_port,slot_timer,cell_switch
-
-$(STAMPS)/eco_compose: $(STAMPS)/eco_synth $(STAMPS)/synth scripts/compose_synth.py
-	mkdir -p $(ECO)
-	python3 scripts/compose_synth.py --old $(RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
-	  --changed $(ECO_CHANGED_MODULES) --output $(ECO)/synth.v
-	touch $@
-
-# Spare connections on release 2.0's final database
-ECO_CONNECT = ECO_INPUT=$(RESULTS)/6_final.odb SPARES_PLAN_DIR=$(SOURCE)/flow \
-  $(OPENROAD) -exit -no_init -no_splash eco/spare_connect.tcl
-
-$(STAMPS)/eco_connect: $(STAMPS)/finish $(DIGESTS)/eco_stage
-	mkdir -p $(ECO) $(ECO_RESULTS)
-	ECO_MAP=eco/spare_map.tsv ECO_OUTPUT=$(ECO_RESULTS)/eco_1_connect.odb ECO_NETS=$(ECO)/nets.txt \
-	  ECO_NEW_NETS=$(ECO)/new_nets.txt ECO_CONNECTIONS=$(ECO)/connections.tsv $(ECO_CONNECT) > $(ECO)/connect.log 2>&1 || \
-	  { grep -e "^spare connect" -e "^FAIL" $(ECO)/connect.log; tail -5 $(ECO)/connect.log; exit 1; }
-	@grep "^spare connect" $(ECO)/connect.log
-	touch $@
-
-# Route the changed nets alone, holding every other wire, then hold both wirings of those nets to the metal-only rule
-# The old wires come from release 2.0's database and the new ones from the routed one. The route runs its sessions
-# with four threads, since the detailed router's result depends on the count.
-ECO_METAL_CHECK = ECO_METAL_NETS=$(ECO)/nets.txt ECO_METAL_NEW=$(ECO)/new_nets.txt ECO_METAL_LAYERS=$(ECO_METALS) ECO_METAL_CUTS=$(ECO_CUTS) \
-  $(OPENROAD) -exit -no_init -no_splash eco/metal_check.tcl
-
-$(STAMPS)/eco_route: $(STAMPS)/eco_connect
-	rm -rf $(ECO)/route
-	mkdir -p $(ECO)/route
-	@echo "eco: routing the nets of $(ECO)/nets.txt, log $(ECO)/route.log"
-	@ECO_ROUTE_INPUT=$(ECO_RESULTS)/eco_1_connect.odb ECO_ROUTE_NETS=$(ECO)/nets.txt \
-	  ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route.tcl > $(ECO)/route.log 2>&1 || \
-	  { grep "^eco_route" $(ECO)/route.log; tail -20 $(ECO)/route.log; exit 1; }
-	@grep "^eco_route" $(ECO)/route.log
-	@echo "eco: old wires of the changed nets in release 2.0"
-	@ECO_METAL_DATABASE=$(RESULTS)/6_final.odb ECO_METAL_PADS=$(ECO)/pads_before.tsv $(ECO_METAL_CHECK) \
-	  > $(ECO)/metal_before.log 2>&1; status=$$?; \
-	  grep -e "^metal check" -e "^FAIL" -e "^PASS" $(ECO)/metal_before.log; exit $$status
-	@echo "eco: new wires of the changed nets"
-	@ECO_METAL_DATABASE=$(ECO_RESULTS)/6_1_fill.odb ECO_METAL_PADS=$(ECO)/pads_after.tsv $(ECO_METAL_CHECK) \
-	  > $(ECO)/metal_after.log 2>&1; status=$$?; \
-	  grep -e "^metal check" -e "^FAIL" -e "^PASS" $(ECO)/metal_after.log; exit $$status
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	touch $@
-
-# Extraction, final report and GDS, then timing at every corner in both modes
-ECO_CHECK = $(ECO_ORFS) run RUN_SCRIPT=$(SOURCE)/flow/eco_routed_fixes.tcl NUM_CORES=2 ECO_FIX_TASK=check \
-  ECO_FIX_SPEF=$(ECO_RESULTS)/6_final.spef ECO_FIX_INPUT=$(ECO_RESULTS)/6_final.odb ECO_FIX_OUTPUT=none
-
-$(STAMPS)/eco_finish: $(STAMPS)/eco_route $(STAMPS)/eco_source $(STAMPS)/eco_compose
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-	@pids=""; \
-	for corner in SS TT FF; do \
-	  for mode in func shift; do \
-	    $(ECO_CHECK) ECO_FIX_CORNER=$$corner ECO_FIX_SDC=$(SOURCE)/constraints/$$mode.sdc \
-	      RUN_LOG_NAME_STEM=eco_3_check_$${corner}_$$mode > /dev/null 2>&1 & \
-	    pids="$$pids $$!:$${corner}_$$mode"; \
-	  done; \
-	done; \
-	failed=0; \
-	for entry in $$pids; do \
-	  log=$(ECO_LOGS)/eco_3_check_$${entry#*:}.log; \
-	  if wait $${entry%%:*}; then grep -h "^Worst slack" $$log; else echo "eco: check failed, see $$log"; \
-	    grep -h -e "^Worst slack" -e "^FAIL" $$log; failed=1; fi; \
-	done; \
-	exit $$failed
-	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/final_eco.odb
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/final_eco.gds
-	touch $@
-
-.PHONY: eco
-eco: $(STAMPS)/eco_finish
-
-# Timing of the fix's nets and paths at SS and FF in both modes, one session each
-ECO_REPORT = $(ECO_ORFS) run RUN_SCRIPT=$(SOURCE)/scripts/eco_report.tcl NUM_CORES=2 \
-  ECO_REPORT_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef \
-  ECO_REPORT_NETS=$(ECO)/nets.txt ECO_REPORT_MAP=$(CURDIR)/eco/spare_map.tsv
-
-.PHONY: eco-report
-eco-report: $(STAMPS)/eco_finish
-	@mkdir -p $(ECO)/report
-	@pids=""; \
-	for corner in SS FF; do \
-	  for mode in func shift; do \
-	    $(ECO_REPORT) ECO_REPORT_CORNER=$$corner ECO_REPORT_SDC=$(SOURCE)/constraints/$$mode.sdc \
-	      RUN_LOG_NAME_STEM=eco_report_$${corner}_$$mode > $(ECO)/report/$${corner}_$$mode.txt 2>&1 & \
-	    pids="$$pids $$!:$${corner}_$$mode"; \
-	  done; \
-	done; \
-	failed=0; \
-	for entry in $$pids; do \
-	  report=$(ECO)/report/$${entry#*:}.txt; \
-	  if wait $${entry%%:*} && grep -q "^eco report: done" $$report; then echo "eco-report: $$report"; \
-	  else echo "eco-report: session failed, see $$report"; tail -5 $$report; failed=1; fi; \
-	done; \
-	exit $$failed
-
-# ECO stage on its bad inputs
-# A copy of the map asks cluster c19 for a second AOI21, which it lacks, and the connection step must stop on it
-# before any edit. A route with a wire on M8, added to the routed database in memory, must fail the metal check.
-.PHONY: check-eco-cases
-check-eco-cases: $(STAMPS)/eco_route
-	@mkdir -p $(BUILD)/cases
-	@log=$(BUILD)/cases/eco_map_kind_missing.log; \
-	if ECO_MAP=tests/cases/eco_map_kind_missing.tsv ECO_OUTPUT=$(BUILD)/cases/eco_map_kind_missing.odb \
-	    ECO_NETS=$(BUILD)/cases/eco_map_kind_missing.txt ECO_NEW_NETS=$(BUILD)/cases/eco_map_kind_missing_new.txt \
-	    ECO_CONNECTIONS=$(BUILD)/cases/eco_map_kind_missing.tsv \
-	    $(ECO_CONNECT) > $$log 2>&1; then \
-	  echo "case eco_map_kind_missing: the stage passed, a failure was expected"; exit 1; \
-	elif grep -q "^FAIL spare connect: no cell spare_c19_aoi21_1" $$log && [ ! -e $(BUILD)/cases/eco_map_kind_missing.odb ]; then \
-	  echo "case eco_map_kind_missing: the stage failed as expected"; grep -h "^FAIL" $$log; \
-	else \
-	  echo "case eco_map_kind_missing: the stage failed, but not on the missing spare, see $$log"; exit 1; \
-	fi
-	@log=$(BUILD)/cases/eco_route_held_layer.log; \
-	if ECO_METAL_DATABASE=$(ECO_RESULTS)/6_1_fill.odb ECO_METAL_EDIT=$(CURDIR)/tests/cases/eco_route_held_layer.tcl \
-	    $(ECO_METAL_CHECK) > $$log 2>&1; then \
-	  echo "case eco_route_held_layer: check passed, a failure was expected"; exit 1; \
-	elif grep -q "^EDIT: " $$log && grep -q "^FAIL metal: .* has a wire on M8" $$log; then \
-	  echo "case eco_route_held_layer: check failed as expected"; grep -h -e "^EDIT" -e "^FAIL" $$log; \
-	else \
-	  echo "case eco_route_held_layer: the check did not fail on the M8 wire, see $$log"; exit 1; \
-	fi
-	@log=$(BUILD)/cases/eco_route_held_moved.log; \
-	if ECO_ROUTE_CHECK=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_WORK=$(ECO)/route \
-	    ECO_ROUTE_EDIT=$(CURDIR)/tests/cases/eco_route_held_moved.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/route_check.tcl > $$log 2>&1; then \
-	  echo "case eco_route_held_moved: check passed, a failure was expected"; exit 1; \
-	elif grep -q "^EDIT: held net" $$log && grep -q "held nets changed" $$log; then \
-	  echo "case eco_route_held_moved: check failed as expected"; grep -h -e "^EDIT" -e "held nets changed" $$log; \
-	else \
-	  echo "case eco_route_held_moved: the check did not fail on the moved wire, see $$log"; exit 1; \
-	fi
-
-# Patched bench on the frozen RTL
-.PHONY: check-eco-bench-case
-check-eco-bench-case:
-	scripts/eco_bench_case.sh build/cases/eco_bench
-
-# Hand-off views of the ECO database
-ECO_HANDOFF := $(ECO)/handoff
-
-.PHONY: eco-views
-eco-views: $(STAMPS)/eco_views
-$(STAMPS)/eco_views: VIEW_RESULTS = $(ECO_RESULTS)
-$(STAMPS)/eco_views: VIEW_OUTPUT = $(ECO_HANDOFF)
-$(STAMPS)/eco_views: VIEW_WORK = $(ECO)/views
-$(STAMPS)/eco_views: $(STAMPS)/eco_finish flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	$(write_views)
-
-# Layout picture of the ECO database, with the spares that the fix uses and their nets highlighted
-.PHONY: eco-picture
-eco-picture: $(STAMPS)/eco_finish
-	@rm -f $(ECO)/layout.png
-	PICTURE_DATABASE=$(ECO_RESULTS)/6_final.odb PICTURE_OUTPUT=$(ECO)/layout.png \
-	  PICTURE_CELLS="$$(awk -F'\t' '/^spare_/ { print $$1 }' eco/spare_map.tsv | sort -u | tr '\n' ' ')" \
-	  PICTURE_NETS="$$(tr '\n' ' ' < $(ECO)/nets.txt)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(ECO)/picture.log 2>&1 \
-	  || { tail -5 $(ECO)/picture.log; exit 1; }
-	@grep '^picture: highlighted' $(ECO)/picture.log || { grep '^picture:' $(ECO)/picture.log; echo "eco-picture: no cell highlighted"; exit 1; }
-	@test -s $(ECO)/layout.png || { echo "eco-picture: no image written"; exit 1; }
-	@rm -f $(ECO)/layout_c19.png
-	PICTURE_DATABASE=$(ECO_RESULTS)/6_final.odb PICTURE_OUTPUT=$(ECO)/layout_c19.png PICTURE_AREA="200 55 275 105" \
-	  PICTURE_CELLS="$$(awk -F'\t' '/^spare_/ { print $$1 }' eco/spare_map.tsv | sort -u | tr '\n' ' ')" \
-	  PICTURE_NETS="$$(tr '\n' ' ' < $(ECO)/nets.txt)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash scripts/layout_picture.tcl > $(ECO)/picture_c19.log 2>&1 \
-	  || { tail -5 $(ECO)/picture_c19.log; exit 1; }
-	@test -s $(ECO)/layout_c19.png || { echo "eco-picture: no image of cluster c19 written"; exit 1; }
-
-# Own checks on the ECO database
-.PHONY: check-eco-views check-eco-scan check-eco-xcheck check-eco-targets check-eco-spares
-check-eco-views: $(STAMPS)/eco_views
-	CHECK_VIEWS_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_VIEWS_FOLDER=$(ECO_HANDOFF) CHECK_VIEWS_WORK=$(ECO)/views/check \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/check_views.tcl
-
-check-eco-scan: $(STAMPS)/eco_finish
-	SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
-	  SCAN_WORK=$(ECO)/scan_shift $(SCAN_SHIFT)
-
-check-eco-xcheck: $(STAMPS)/eco_finish
-	XCHECK_DATABASE=$(ECO_RESULTS)/6_final.odb XCHECK_WORK=$(ECO)/xcheck $(XCHECK)
-
-# The fix keeps release 2.0's floorplan, so the start utilization is measured on release 2.0's synthesized database.
-check-eco-targets: $(STAMPS)/eco_finish
-	TARGET_SYNTH_DATABASE=$(RESULTS)/1_synth.odb scripts/targets.sh $(ECO_RESULTS)/6_final.odb $(ECO)/targets $(ECO_RESULTS)/6_final.spef
-
-# Spares after the fix: each used one to the map, each other one to the plan
-check-eco-spares: $(STAMPS)/eco_finish
-	SPARES_DATABASE=$(ECO_RESULTS)/6_final.odb SPARES_USED=$(CURDIR)/eco/spare_map.tsv $(CHECK_SPARES)
-
-# Masks that the fix changed
-# Release 2.1's GDS is compared with release 2.0's layer by layer. A difference outside the metal-only rule fails; M1
-# may differ only inside the V1 landing pads of the changed nets' old and new wiring, as eco/metal_check.tcl wrote them.
-PYTHON_EXE ?= python3
-COMPARE_MASKS = $(PYTHON_EXE) scripts/compare_masks.py --top cell_switch --allow $(ECO_METALS),$(ECO_CUTS) \
-  --platform $(FLOW_HOME)/platforms/asap7
-
-.PHONY: check-masks check-masks-cases
-check-masks: $(STAMPS)/eco_finish
-	$(COMPARE_MASKS) --old $(RESULTS)/6_final.gds --new $(ECO_RESULTS)/6_final.gds \
-	  --pads $(ECO)/pads_before.tsv $(ECO)/pads_after.tsv --report $(ECO)/masks.txt
-
-# Mask comparison on its bad input
-# A copy of release 2.0's GDS with one standard cell moved by one site must fail on the base layers and the instances.
-check-masks-cases: $(STAMPS)/finish
-	@mkdir -p $(BUILD)/cases
-	$(PYTHON_EXE) tests/cases/masks_cell_moved.py $(RESULTS)/6_final.gds $(BUILD)/cases/masks_cell_moved.gds
-	@log=$(BUILD)/cases/masks_cell_moved.log; \
-	if $(COMPARE_MASKS) --old $(RESULTS)/6_final.gds --new $(BUILD)/cases/masks_cell_moved.gds \
-	    --report $(BUILD)/cases/masks_cell_moved.txt > $$log 2>&1; then \
-	  echo "case masks_cell_moved: check passed, a failure was expected"; exit 1; \
-	elif grep -q "^FAIL masks: layers outside the allowed list differ .*GATE" $$log && \
-	    grep -q "^FAIL masks: .*instances of cell_switch differ" $$log; then \
-	  echo "case masks_cell_moved: check failed as expected"; grep -e '^  only in' -e '^FAIL' $$log; \
-	else \
-	  echo "case masks_cell_moved: the check did not fail on the moved cell, see $$log"; grep '^FAIL' $$log; exit 1; \
-	fi
-
-# Sign-off: the command in full on release 2.0 and on its metal fix, with the project's own checks on both databases
+# Sign-off: the command in full, with the project's own checks on the final database
 # scripts/signoff_all.sh builds the flow stage by stage and starts each check as soon as the stage that it reads is
-# built. Every step runs, and the target fails at the end if any of them failed. Logs: $(BUILD)/signoff_<configuration>.log,
-# $(BUILD)/release_<configuration>.log and $(BUILD)/signoff_logs/<target>.log.
+# built. Every step runs, and the target fails at the end if any of them failed. Logs: $(BUILD)/signoff_cell_switch.log,
+# $(BUILD)/release_cell_switch.log and $(BUILD)/signoff_logs/<target>.log.
 .PHONY: signoff
 signoff:
 	@SIGNOFF='$(SIGNOFF)' SIGNOFF_JOBS='$(SIGNOFF_JOBS)' scripts/signoff_all.sh $(BUILD)
 
-# Release bars on both configurations, after make signoff
-SIGNOFF_CONFIGS := cell_switch cell_switch_eco
-
+# Release bars, after make signoff
 .PHONY: release
 release:
-	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --release \
-	    --out $(BUILD)/signoff/release_$$config > $(BUILD)/release_$$config.log 2>&1 || failed="$$failed $$config"; \
-	  echo "== release bars of $$config"; tail -20 $(BUILD)/release_$$config.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
-	echo "make release: both configurations passed"
+	$(SIGNOFF) run signoff/cell_switch.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --release \
+	  --out $(BUILD)/signoff/release_cell_switch
 
 .PHONY: clean
 clean:
-	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases $(ECO)
+	rm -rf $(WORK) $(STAMPS) $(DIGESTS) $(SOURCE) $(VIEWS) $(BUILD)/cases

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# make signoff: the flow with its sign-off and own checks, for release 2.0 and for its metal fix.
+# make signoff: the flow with its sign-off and own checks
 # The flow's stages run one after the other; each check starts as soon as the stage that it reads is built. Every step
 # runs, and the script fails at the end if any of them failed.
 # Usage: scripts/signoff_all.sh BUILD (from make signoff, whose variables reach the sub-makes through MAKEFLAGS)
@@ -66,64 +66,42 @@ stage() {
 }
 
 pids=""
-# Checks that need no layout: the mutant proofs, and the bench on the old clearing write and on the frozen RTL
-group early check-mutant-proofs check-bench-clear-case check-eco-bench-case
+# Checks that need no layout: the mutant proofs, and the bench on two older behaviours
+group early check-mutant-proofs check-bench-clear-case check-bench-flush-case
 
-if stage synth; then
-  # Synthesize the fix's RTL beside the flow, for the fix's equivalence check
-  group eco_synth eco-synth
-  eco_synth_pid=${pids##* }
-  if stage place; then
-    group placed check-floorplan check-floorplan-cases check-spares-cases
-    if stage views; then
-      note "release 2.0 is built; its sign-off and own checks start"
-      signoff_run cell_switch
-      group base check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views \
-        check-targets check-targets-cases check-spares spare-picture check-masks-cases
-      if stage eco; then
-        note "the metal fix is built; waiting for its synthesis"
-        wait "$eco_synth_pid"
-        if grep -qx "pass eco-synth" "$logs/eco_synth.status" 2>/dev/null; then
-          note "the fix's sign-off and own checks start"
-          signoff_run cell_switch_eco
-        fi
-        group eco check-eco-cases eco-report check-eco-views check-eco-scan check-eco-xcheck check-eco-targets \
-          check-eco-spares check-masks eco-picture
-      fi
-    fi
+if stage place; then
+  group placed check-floorplan check-floorplan-cases check-spares-cases
+  if stage views; then
+    note "the design is built; its sign-off and own checks start"
+    signoff_run cell_switch
+    group base check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views \
+      check-targets check-targets-cases check-spares spare-picture
   fi
 fi
 
 note "waiting for the sign-off runs and own checks"
-checks="check-mutant-proofs check-bench-clear-case check-eco-bench-case eco-synth check-floorplan check-floorplan-cases
+checks="check-mutant-proofs check-bench-clear-case check-bench-flush-case check-floorplan check-floorplan-cases
   check-spares-cases check-eco-routed-cases check-scan check-xcheck check-simulation-cases check-views check-targets
-  check-targets-cases check-spares spare-picture check-masks-cases check-eco-cases eco-report check-eco-views
-  check-eco-scan check-eco-xcheck check-eco-targets check-eco-spares check-masks eco-picture"
+  check-targets-cases check-spares spare-picture"
 for pid in $pids; do
   wait "$pid"
 done
 
 # Report
 failed=""
-for config in cell_switch cell_switch_eco; do
-  if [ -f "$build/signoff_$config.log" ]; then
-    echo "== signoff of $config"
-    tail -40 "$build/signoff_$config.log"
-  fi
-done
+if [ -f "$build/signoff_cell_switch.log" ]; then
+  echo "== signoff of cell_switch"
+  tail -40 "$build/signoff_cell_switch.log"
+fi
 for target in $checks; do
   echo "== own check $target"
   if [ -f "$logs/$target.log" ]; then tail -15 "$logs/$target.log"; else echo "(not run)"; fi
 done
-for config in cell_switch cell_switch_eco; do
-  echo "== release bars of $config"
-  grep -E "^SIGNOFF (PASS|FAIL)" "$build/release_$config.log" 2>/dev/null || echo "(no verdict)"
-done
-for config in cell_switch cell_switch_eco; do
-  for kind in signoff release; do
-    status=$(cat "$logs/${kind}_$config.status" 2>/dev/null || echo "fail $kind:$config (not run)")
-    case $status in pass*) ;; *) failed="$failed ${status#fail }";; esac
-  done
+echo "== release bars of cell_switch"
+grep -E "^SIGNOFF (PASS|FAIL)" "$build/release_cell_switch.log" 2>/dev/null || echo "(no verdict)"
+for kind in signoff release; do
+  status=$(cat "$logs/${kind}_cell_switch.status" 2>/dev/null || echo "fail $kind:cell_switch (not run)")
+  case $status in pass*) ;; *) failed="$failed ${status#fail }";; esac
 done
 for target in $checks; do
   if ! cat "$logs"/*.status 2>/dev/null | grep -qx "pass $target"; then

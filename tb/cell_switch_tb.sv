@@ -990,17 +990,48 @@ module cell_switch_tb;
     plan_base = mark_time[monitor_interval] - core_period_ns / 4.0;
   endtask
 
-  // Edge at which the outcome of a cell is counted when its word 0 is taken in the cycle that begins at edge a
-  function automatic int inject_count_edge(int a);
+  // Edges of a cell whose word 0 is taken in the cycle that begins at edge a
+  function automatic int inject_lookup_edge(int a);
     int lookup;
-    int commit;
     lookup = a + 2;
     while (slot_cycle_at(lookup) < 4)
       lookup++;
+    return lookup;
+  endfunction
+
+  function automatic int inject_commit_edge(int a);
+    int lookup;
+    int commit;
+    lookup = inject_lookup_edge(a);
     commit = (a + 8 > lookup + 3) ? a + 8 : lookup + 3;
     while (slot_cycle_at(commit) != 1 && slot_cycle_at(commit) != 4 && slot_cycle_at(commit) != 6)
       commit++;
-    return commit + 3;
+    return commit;
+  endfunction
+
+  // Edge at which the outcome of the cell is counted
+  function automatic int inject_count_edge(int a);
+    return inject_commit_edge(a) + 3;
+  endfunction
+
+  // Edge that ends the slot cycle 3 in which a flush made at edge k empties its queue
+  function automatic int flush_empty_edge(int k);
+    int cycle;
+    cycle = k + 1;
+    while (slot_cycle_at(cycle) != 3)
+      cycle++;
+    return cycle + 1;
+  endfunction
+
+  // Edge at which a CIRCUIT write made at edge k changes the entry, with an injection lookup beginning at edge lookup
+  // The write waits for a slot cycle from 4 on, so one made up to three edges before word 0 is taken still
+  // changes the entry after the lookup has read it.
+  function automatic int table_change_edge(int k, int lookup);
+    int start;
+    start = k;
+    while (slot_cycle_at(start) < 4 || start == lookup)
+      start++;
+    return start + 3;
   endfunction
 
   // Make a register access so that it lands on core edge k
@@ -1991,6 +2022,187 @@ module cell_switch_tb;
     ready_percent = 90;
   endtask
 
+  // Flushes around the lookup and commit of a host cell
+  // Circuit 101 is a local circuit of queue 1, which the active page never serves, so an appended cell stays.
+  localparam int FLUSH_CIRCUIT = 101;
+  localparam int FLUSH_QUEUE = 1;
+  localparam int FLUSH_CAP = 100;
+  localparam int FLUSH_FIRST = -7;
+  localparam int FLUSH_LAST = 10;
+
+  // Name the slot cycle that ends at edge e, with word 0 taken in slot S - 1
+  function automatic string slot_place(int e, int a);
+    int slot;
+    string suffix;
+    slot = (e + 4) / 8 - (a + 5) / 8 - 1;
+    suffix = "";
+    if (slot != 0)
+      suffix = $sformatf("%s%0d", slot > 0 ? "+" : "-", slot > 0 ? slot : -slot);
+    return $sformatf("slot cycle %0d of slot S%s", slot_cycle_at(e - 1), suffix);
+  endfunction
+
+  function automatic string word_place(int offset);
+    string unit;
+    unit = (offset == 1 || offset == -1) ? "edge" : "edges";
+    if (offset < 0)
+      return $sformatf("%0d %s before word 0", -offset, unit);
+    if (offset > 0)
+      return $sformatf("%0d %s after word 0", offset, unit);
+    return "on the edge of word 0";
+  endfunction
+
+  // Send one cell, and make the write offset edges after the edge that takes its word 0
+  task automatic flush_trial(input bit table_write, input int offset, output bit looked_valid, output int count);
+    int a;
+    int lookup;
+    int append;
+    int write_edge;
+    int empty;
+    int settle;
+    int expected_count;
+    string access;
+    string check;
+    logic [31:0] result;
+    logic [31:0] accepted;
+    logic [31:0] invalid;
+    logic [31:0] queue;
+
+    // Take word 0 at the end of slot cycle 3
+    plan_start();
+    a = edge_now() + 40;
+    while (slot_cycle_at(a) != 3)
+      a++;
+    lookup = inject_lookup_edge(a);
+    append = inject_commit_edge(a) + 2;
+    write_edge = a + 1 + offset;
+
+    // Work out the outcome from the edges
+    // The lookup reads the table in the cycle that ends at edge lookup + 2, so an entry changed at that edge or
+    // later is not seen. A flush at the edge of the append wins, so it leaves the queue empty.
+    if (table_write) begin
+      int change;
+      access = "CIRCUIT write";
+      change = table_change_edge(write_edge, lookup);
+      looked_valid = change >= lookup + 2;
+      empty = flush_empty_edge(change);
+    end else begin
+      access = "INJECT_FLUSH write";
+      looked_valid = 1;
+      empty = flush_empty_edge(write_edge);
+    end
+    expected_count = (looked_valid && empty < append) ? 1 : 0;
+    if (!looked_valid)
+      check = "circuit write before the lookup";
+    else if (empty <= lookup)
+      check = "flush before the lookup";
+    else if (empty < append)
+      check = "flush between lookup and commit";
+    else
+      check = "flush after the append";
+    access = $sformatf("%s %s", access, word_place(offset));
+    $display("[%0t] %s, at the end of %s: %s", $realtime, access, slot_place(write_edge, a), check);
+
+    // Send the cell and make the write
+    fork
+      if (table_write)
+        access_at(1'b1, circuit_address(FLUSH_CIRCUIT), 32'd0, write_edge, result);
+      else
+        access_at(1'b1, INJECT_FLUSH, 32'(FLUSH_QUEUE), write_edge, result);
+      begin
+        #(core_edge(a - 1) + 0.5 * core_period_ns - $realtime);
+        host_send(make_local_cell(FLUSH_CIRCUIT));
+      end
+    join
+
+    // Read the outcome once the count and the flush are done
+    settle = (append + 1 > empty) ? append + 1 : empty;
+    if (core_edge(settle + 2) > $realtime)
+      #(core_edge(settle + 2) - $realtime);
+    reg_rd(INJECT_ACCEPTED, accepted);
+    reg_rd(INJECT_DROP_INVALID, invalid);
+    reg_rd(queue_address(FLUSH_QUEUE), queue);
+    count = int'(queue[22:16]);
+    if (accepted[15:0] != 16'(looked_valid))
+      fail($sformatf("%s, %s: INJECT_ACCEPTED reads %0d, expected %0d", check, access, accepted[15:0], looked_valid));
+    if (invalid[15:0] != 16'(!looked_valid))
+      fail($sformatf("%s, %s: INJECT_DROP_INVALID reads %0d, expected %0d", check, access, invalid[15:0], !looked_valid));
+    if (count != expected_count)
+      fail($sformatf("%s, %s: QUEUE %0d holds %0d cells, expected %0d", check, access, FLUSH_QUEUE, count, expected_count));
+
+    // Restore the circuit, empty the queue and clear the counters
+    if (table_write)
+      set_circuit(FLUSH_CIRCUIT, 1, LOCAL_INPUT, FLUSH_QUEUE);
+    reg_wr(INJECT_FLUSH, 32'(FLUSH_QUEUE));
+    reg_wr(INJECT_ACCEPTED, 32'd0);
+    reg_wr(INJECT_DROP_INVALID, 32'd0);
+    local_reset();
+  endtask
+
+  // Sweep an INJECT_FLUSH write and a CIRCUIT write over the edges around one cell
+  task automatic flush_lookup_checks();
+    int served;
+    $display("[%0t] flushes around the lookup and commit of a host cell, writes from %0d to %0d edges after word 0",
+             $realtime, FLUSH_FIRST, FLUSH_LAST);
+
+    // Keep the circuit and its queue off the active page
+    served = 0;
+    for (int o = 0; o < OUTPUT_COUNT; o++)
+      for (int t = 0; t < SLOT_COUNT; t++)
+        if (schedule[page_now()][o][t] == 8'(FLUSH_CIRCUIT)
+            || (local_route(schedule[page_now()][o][t]) && circuit_queue[schedule[page_now()][o][t]] == FLUSH_QUEUE))
+          served++;
+    if (served != 0)
+      fail($sformatf("bench: the active page serves queue %0d in %0d entries before the flush trials", FLUSH_QUEUE, served));
+    reg_check(STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS timer locked before the flush trials");
+
+    // Open the circuit with room in its queue
+    set_circuit(FLUSH_CIRCUIT, 1, LOCAL_INPUT, FLUSH_QUEUE);
+    set_cap(FLUSH_QUEUE, FLUSH_CAP);
+    host_gap_percent = 0;
+    host_on = 1;
+
+    // Run each kind of write over the sweep
+    for (int kind = 0; kind < 2; kind++) begin
+      int first;
+      int last;
+      int changes;
+      int fall_offset;
+      string access;
+      access = (kind == 1) ? "CIRCUIT" : "INJECT_FLUSH";
+      first = -1;
+      last = -1;
+      changes = 0;
+      fall_offset = 0;
+      for (int offset = FLUSH_FIRST; offset <= FLUSH_LAST; offset++) begin
+        bit looked_valid;
+        int count;
+        flush_trial(kind == 1, offset, looked_valid, count);
+        if (!looked_valid)
+          continue;
+        if (first < 0)
+          first = count;
+        if (last >= 0 && count != last) begin
+          changes++;
+          fall_offset = offset;
+        end
+        last = count;
+      end
+
+      // Expect the queue count to fall once, from 1 to 0
+      if (first != 1 || last != 0 || changes != 1)
+        fail($sformatf("queue count over the sweep of %s writes: first %0d, last %0d, %0d changes, expected one fall to 0",
+                       access, first, last, changes));
+      else
+        $display("[%0t] %s writes: QUEUE %0d keeps the cell up to %s and loses it from %s", $realtime, access,
+                 FLUSH_QUEUE, word_place(fall_offset - 1), word_place(fall_offset));
+    end
+
+    // Return the circuit and the queue to rest
+    host_on = 0;
+    set_circuit(FLUSH_CIRCUIT, 0, LOCAL_INPUT, FLUSH_QUEUE);
+    set_cap(FLUSH_QUEUE, 64 / inject_queues);
+  endtask
+
   // Injection checks on their own
   task automatic test_inject();
     watchdog_ns = 400_000.0;
@@ -1998,6 +2210,7 @@ module cell_switch_tb;
     build_commit_page(1, 0, lane_circuit(0, 1));
     program_page(1);
     commit_quiet(1);
+    flush_lookup_checks();
     write_local_table(4);
     keep_circuit = '{LOCAL_CIRCUIT_BASE, LOCAL_CIRCUIT_BASE + 1, LOCAL_CIRCUIT_BASE + 2, LOCAL_CIRCUIT_BASE + 3};
     keep_target = 64 / inject_queues;
