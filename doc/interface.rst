@@ -268,10 +268,13 @@ A word is taken at each clk_core edge at which loc_in_valid and loc_in_ready
 are both high. loc_in_start is high with word 0 of a cell, and a cell is 8
 words. The host may leave gaps between words. loc_in_ready is low while the
 core is in reset and, between cells, while no free cell is held for the next
-cell. Once word 0 of a cell has been taken, loc_in_ready stays high until word
-7 has been taken, except in a core reset, so the words of an open cell are
-always accepted to its end. In a core reset loc_in_ready falls at the first
-clk_core edge after the synchronized core reset asserts.
+cell. A free cell is held within two cycles of its return to the free list,
+except while three cells wait for their lookup or commit, which only starts
+closer than 8 cycles apart can cause. Once word 0 of a cell has been taken,
+loc_in_ready stays high until word 7 has been taken, except in a core reset, so
+the words of an open cell are always accepted to its end. In a core reset
+loc_in_ready falls at the first clk_core edge after the synchronized core reset
+asserts.
 
 The circuit in word 0 is looked up in the circuit table, and the cell is judged
 by the entry at that time. When no earlier cell is still waiting for its lookup
@@ -291,10 +294,19 @@ of arrival.
   INJECT_DROP_CAP.
 * Any other cell is appended to its queue and counted in INJECT_ACCEPTED.
 
+The cycle in which a word is taken is the cycle that ends at the edge that
+takes it. A committed cell is appended at the end of the cycle after its
+commit cycle. A cell stops counting in its queue (QUEUE and the cap) at the end
+of slot cycle 0 of the slot that sends it. A flush of the queue between a
+cell's lookup and its commit does not change the cell's outcome.
+
 A start word that arrives in the middle of an open cell cuts it. The partial
 cell is dropped and counted in INJECT_DROP_INVALID, and the start word begins a
-new cell. If no free cell is held for the new cell, the new cell is still
-accepted from the host, then dropped and counted in INJECT_DROP_INVALID. Only a
+new cell. A cut cell keeps its place in the lookup and commit order, and its
+commit cycle is counted from the cycle in which the start word that cut it is
+taken, as from word 7. If no free cell is held for the new cell, the new cell
+is still accepted from the host, then dropped and counted in
+INJECT_DROP_INVALID. Only a
 run of such dropped cells in quick succession (cells cut short by the next
 start while no free cell is held) can make loc_in_ready fall for a few cycles
 inside a cell, while their drops are counted. Words without a start that follow
@@ -351,11 +363,12 @@ management reset the 8 cycles given in Resets must also have passed. The
 request level then crosses into clk_core through a two-flip-flop synchronizer.
 In a simulation without delays, in which no clk_core rising edge falls at the
 same time as the accepting clk_mgmt edge, an access to a counter, to CONTROL or
-to STATUS is made at the fifth clk_core rising edge after that clk_mgmt edge. A
-write clears the counter or the lock-lost bit at that edge (see Counters and
-Control and status), and a read returns its value from before that edge. In
-the chip the synchronizer can take the request one cycle later, so the access
-is made at the fifth or the sixth edge.
+to STATUS, and a write to QUEUE, INJECT_FLUSH or CIRCUIT, is made at the fifth
+clk_core rising edge after that clk_mgmt edge. A write clears the counter or
+the lock-lost bit at that edge (see Counters and Control and status), and a
+read returns its value from before that edge. In the chip the synchronizer can
+take the request one cycle later, so the access is made at the fifth or the
+sixth edge.
 
 Register map
 ------------
@@ -375,7 +388,7 @@ Bits not listed read 0 and are ignored on write.
    * - 0x0000
      - ID
      - RO
-     - 0x43535702
+     - 0x43535703
      - identification, [7:0] block revision
    * - 0x0001
      - CONTROL
@@ -570,23 +583,22 @@ pins. An event meets a clearing write when the two fall on the same edge.
        on the TX lanes
 
 Every counter is kept in clk_core. SCHEDULE_REFUSED never meets its clear,
-because its event and the clearing write both come from register accesses.
-The core makes one access at a time, so the refused write and the clearing
-write are different accesses, many cycles apart. Events that a write causes
-later, such as an align error at a newly programmed read slot or the drop of a
-cell whose queue was flushed, are not made in the access itself and can meet a
-later clearing write. The events of
-LANE_FRAMING_ERRORS and LANE_OVERFLOWS are found in the rx_fclk<i> domain and
-reach clk_core through a synchronizer, so their edge cannot be placed from the
-pins to the cycle. They can still meet a clearing write, and they are then
-counted. The events of every other counter come from clk_core logic and can
-meet a clearing write.
+because its event and the clearing write both come from register accesses. The
+core makes one access at a time, so the refused write and the clearing write
+are different accesses, many cycles apart. Events that a write causes later,
+such as an align error at a newly programmed read slot or the drop of a cell
+against a newly written cap, are not made in the access itself and can meet a
+later clearing write. The events of LANE_FRAMING_ERRORS and LANE_OVERFLOWS
+are found in the rx_fclk<i> domain and reach clk_core through a synchronizer,
+so their edge cannot be placed from the pins to the cycle. They can still meet
+a clearing write, and they are then counted. The events of every other counter
+come from clk_core logic and can meet a clearing write.
 
 Control and status
 ------------------
 
-ID reads 0x43535702. Its low byte is the block revision, which is 0x01 up to
-release 2.0 and 0x02 from release 2.1.
+ID reads 0x43535703. Its low byte is the block revision, which is 0x01 up to
+release 2.0, 0x02 in release 2.1 and 0x03 from release 2.2.
 
 Writing 1 to CONTROL bit 0 requests a page commit, and writing 1 to bit 1
 clears lock lost. A write with both bits set does both, and a write of 0 does
@@ -646,8 +658,9 @@ aligning. A reset of the lane clears it.
 LANE_CONFIG selects auto mode (bit 0 is 0) or programmed mode with the read
 slot in [25:16], 0 to 1022. The lane uses it when it next aligns, and a write
 does not realign a lane that is aligned. Program the measured slot plus one. A
-read slot more than 2 after the measured slot overflows the elastic buffer
-(Cell switch specification, section Sizes and margins).
+read slot more than 2 after the measured slot leaves no spare entry and can
+overflow the elastic buffer (Cell switch specification, section Sizes and
+margins).
 
 LANE_FRAMING_ERRORS counts cells with a framing error, at most one per cell.
 LANE_SLIPS counts slips, including an interval mark read in a slot other than
@@ -672,14 +685,24 @@ the local port's cells. INJECT_FREE is the number of free cells in the
 injection buffer (64 when all queues are empty). A write to INJECT_FLUSH
 flushes the queue in [5:0], and a queue number of INJECT_QUEUES or more is
 ignored. A flush returns every cell of the queue to the free list, except a
-cell already being sent to the crossbar, which finishes. RECEIVE_CELLS counts
-cells stored in the receive buffer, RECEIVE_DROPS counts cells dropped because
-it was full, and RECEIVE_FILL is the number of cells it holds.
+cell already being sent to the crossbar, which finishes. An INJECT_FLUSH write
+made at edge X empties the queue in the first slot cycle 3 that begins at or
+after edge X + 1, or one slot later while a flush caused by a CIRCUIT write
+waits. A sent cell returns to the free list at the end of slot cycle 0 of the
+next slot, and the cells of a flushed queue at the end of the cycle after the
+flush. INJECT_FREE shows them one edge later.
+
+RECEIVE_CELLS counts cells stored in the receive buffer, RECEIVE_DROPS counts
+cells dropped because it was full, and RECEIVE_FILL is the number of cells it
+holds. A cell counts as held, in RECEIVE_FILL and against the 64 cells, until
+the edge at which the host takes its word 4, or the edge after.
 
 QUEUE q holds the cap of queue q (0 to 64) and shows the number of cells in the
 queue. A cap of 0 drops every cell of the queue. A cap above 64 limits nothing
 beyond the 64-cell pool. Lowering the cap below the count removes no cell, and
-new cells are then dropped until the count is below the cap.
+new cells are then dropped until the count is below the cap. A QUEUE write made
+at edge X changes the cap at edge X + 1, and a cell whose commit cycle ends at
+X + 1 or earlier is judged by the old cap.
 
 Circuit table
 -------------
@@ -688,6 +711,12 @@ CIRCUIT c holds the entry of circuit c. A write to entry 0 is ignored, and
 entry 0 reads 0. An input above 8 is stored, and the route is then invalid. The
 queue field is used only when the input is 8. A write that makes a valid entry
 with input 8 invalid, or changes its input or queue, flushes its old queue.
+
+A CIRCUIT write made at edge X starts in the first slot cycle, from cycle 4 on
+and after edge X, in which no injection lookup starts, and the entry changes at
+the end of the second cycle after it. A lookup that reads the table before then
+sees the old entry. The flush that the write causes acts as an INJECT_FLUSH
+write made at the edge at which the entry changes.
 
 Never rewrite a circuit table entry that the active page names. A circuit that
 moves to another input takes a new circuit number in the new page. The switch
@@ -704,7 +733,9 @@ being the circuit of slot 4w + k, or 0 for an empty slot. The entry of slot
 entries.
 
 While a commit is pending, a schedule write is held without acknowledge until
-the page has changed, which takes at most 1,032 slots. A schedule write to the
+the page has changed, which takes at most 1,032 slots unless the grid is
+acquired again meanwhile (Cell switch specification, section Schedule pages and
+commit). A schedule write to the
 active page is acknowledged, writes nothing and is counted in SCHEDULE_REFUSED.
 Reads of either page are served at any time. The schedule SRAMs keep their
 contents through a core reset and are undefined after power-up.
@@ -725,8 +756,10 @@ Requests that meet
    * - two outputs route different local circuits in one slot
      - the queue of the lowest-numbered such output is served. Every other
        output that selects input 8 sends the same cell and marks it wrong
-       circuit, and counts it if its mark arrived as zero. The schedule must
-       not do this.
+       circuit, and counts it if its mark arrived as zero. A circuit with
+       input 8 counts as local here whatever its queue index. If the served
+       circuit's queue index is INJECT_QUEUES or more, input 8 sends an idle
+       cell and the other local circuit waits. The schedule must not do this.
    * - counter event in the cycle of its clearing write
      - the event is counted, and the counter reads 1 after the write (see
        Counters)
@@ -747,21 +780,24 @@ Requests that meet
      - acknowledged, nothing written, SCHEDULE_REFUSED counted
    * - commit request while a commit is pending
      - no further effect, the page changes once
-   * - commit request in the cycle the pending commit completes at slot 0
-     - the new request stays pending and takes effect one interval later
+   * - commit request made at the edge at which slot 0 begins, or at the edge
+       before, while a commit is pending
+     - the new request stays pending and takes effect one interval later. A
+       request made two or more edges before has no further effect.
    * - write of a circuit entry that the active page names
      - done, see Circuit table. The host must not do this.
-   * - cell arriving at the receive buffer in the cycle the host takes the last
-       word of another cell, with 64 cells held
-     - the arriving cell is dropped, because a cell counts as held until its
-       last word has been taken
+   * - cell arriving with 64 cells held, in the edge in which the head cell
+       stops counting as held
+     - stored or dropped, either outcome is allowed (see Local port
+       registers)
    * - a second strobe within one window
      - the first is used, and the second is counted as outside and ignored
    * - LANE_CONFIG write while the lane is aligned
      - the lane keeps its read slot until it next aligns
 
 A cell whose circuit lookup was done before a table write that invalidates the
-circuit can still be appended after the flush that the write caused. To avoid
+circuit is still appended after the flush that the write caused, unless its
+queue is at its cap. To avoid
 leaving such a cell in the queue, stop sending cells for a circuit before you
 write its entry invalid, or flush the queue through INJECT_FLUSH afterwards.
 

@@ -218,7 +218,8 @@ positive error. The error of an accepted strobe becomes the residual r, and
 each guard slot takes one cycle off it. The guard slot lasts 9 cycles while the
 residual is positive, 7 cycles while it is negative, and 8 cycles when it is
 zero. A strobe that is late by e cycles therefore stretches the next e guard
-slots by one cycle each.
+slots by one cycle each. A guard slot's length is fixed when it begins, so a
+strobe accepted during it acts from the next guard slot on.
 
 A strobe is accepted when e - r is within ±W cycles, where r is the residual
 not yet removed by guard slots and W is 1 plus the number of consecutive
@@ -237,8 +238,11 @@ The timer counts three events.
 
 While unlocked, the timer keeps running free and counts no missed or outside
 strobes. A re-acquire moves the grid at once. The slot in progress ends early
-or late, and cells in flight at that moment can be cut short or meet the wrong
-schedule entries. A re-acquire therefore points to a fault in network time.
+or late, and cells in flight at that moment can be cut short. A cell cut short
+by an acquisition can carry any flags. The cells of slots 0 to 7 after an
+acquisition meet the schedule entries read ahead for the old position, and a
+local circuit named there takes a cell from its queue. A re-acquire therefore
+points to a fault in network time.
 
 Every acquisition of the slot grid, the first lock after a reset as well as
 every re-acquire, drops the alignment of every lane, because a lane's read slot
@@ -353,11 +357,14 @@ One page is active. You write the other page and then request a commit through
 CONTROL. The slot timer samples a pending commit once, at the start of slot
 1016, before the first prefetch of the next interval, and a single page bit
 then drives all nine schedule units from slot 0. A commit requested after the
-start of slot 1016 takes effect one interval later. A commit therefore waits at
-most 1,032 slots (about 7.8 µs). While a commit is pending, schedule writes are
-held without acknowledge, and a schedule write to the active page is refused
-and counted. Every output therefore follows exactly one page in each interval,
-and no write can reach a page while it is about to go live.
+start of slot 1016 takes effect one interval later. An acquisition before a
+sampled commit takes effect cancels the sample, and the commit stays pending
+until slot 1016 of the new grid. A commit therefore waits at most 1,032 slots
+(about 7.8 µs), unless the grid is acquired again meanwhile. While a commit is
+pending, schedule writes are held without acknowledge, and a schedule write to
+the active page is refused and counted. Every output therefore follows exactly
+one page in each interval, and no write can reach a page while it is about to
+go live.
 
 
 Circuit table
@@ -418,8 +425,9 @@ host, then dropped and counted as invalid.
 
 At the end of each slot, local_inject samples the local circuit of the next
 slot (that of the lowest-numbered output whose route is a valid local circuit).
-If that queue holds a cell, its head cell is sent into input 8 in the next
-slot. Otherwise input 8 sends an idle cell.
+A circuit with input 8 counts as local here whatever its queue index. If that
+queue holds a cell, its head cell is sent into input 8 in the next slot.
+Otherwise input 8 sends an idle cell.
 
 Every data cell that leaves output 8 is stored, with its mark, in the receive
 buffer, a second 256x128 SRAM of 64 cells, and is presented to the host in
@@ -1198,6 +1206,13 @@ release 2.1 (Metal fix of release 2.1).
 
 Metal fix of release 2.1
 ========================
+
+This section describes release 2.1 as it was built (commit ad93f79). Release
+2.2 carries the same change in rtl/ (RTL freeze), so the fix's make targets are
+no longer on main. Its patch, spare map, connection step, metal check, mask
+comparison, report, composed equivalence netlist, bench case and sign-off
+configuration (signoff/cell_switch_eco.toml) stay in the tree for reference,
+and a checkout of ad93f79 rebuilds release 2.1.
 
 Release 2.1 makes two register changes in metal alone on release 2.0's final
 database: ID reads 0x43535702, whose low byte is the block's revision, and
@@ -1994,6 +2009,22 @@ bench checks an event on the edge of a clearing write and on the edge after it
 for each kind of counter. No other RTL change was made for release 2.0. The
 bench's new check fails on the RTL with release 1.1's clearing write put back
 (``make check-bench-clear-case``, tests/cases/counter_clear_wins.patch).
+
+Release 2.2 makes two changes. It folds in release 2.1's change (Metal fix of
+release 2.1), whose reason is that fix's sign-off in run 27: the RTL, model and
+testbench changes are eco/revision_lock_lost.patch applied to rtl/ and tb/
+without an edit, and the block revision in ID is then raised to 0x03
+(0x43535703) in the RTL and the testbench. The second change is in
+local_inject. A looked-up cell whose queue was flushed before its commit was
+marked bad, dropped at its commit and counted in INJECT_DROP_INVALID, for a
+flush through INJECT_FLUSH and for the flush of a CIRCUIT write alike. That
+breaks the interface's rule that a host cell is judged by its lookup (Cell
+switch interface, Host to switch). The two terms that marked such a cell are
+removed, so the cell is appended after the flush and counted in
+INJECT_ACCEPTED. The reason is the bench's flush check, which fails on the RTL
+with the two terms put back (``make check-bench-flush-case``,
+tests/cases/flush_drops_looked_cell.patch). No port or register address
+changed.
 
 SRAM read path
 --------------

@@ -571,8 +571,8 @@ row and lets the timer take the grid again. The reference model keeps the
 expected bit (expected_lock_lost), gives the outcome of a clearing write and a
 loss that meet (lock_lost_clear_and_drop), the bit that a read sees a number of
 edges after the loss (lock_lost_read), and the STATUS word (status_word). Every
-run also checks that ID reads 0x43535702, after power-up and after a write to
-it.
+run also checks that ID reads 0x43535703 (0x43535702 in release 2.1), after
+power-up and after a write to it.
 
 The strobe run makes these checks in order. Each row gives the STATUS bits 3
 to 0 that the testbench expects.
@@ -693,7 +693,9 @@ edge late.
 Run on the frozen RTL
 ---------------------
 
-``scripts/eco_bench_case.sh OUT`` makes the patched copy, puts release 2.0's
+This case belongs to release 2.1, whose rtl/ was release 2.0's. Release 2.2
+has the change in rtl/, so the case is no longer part of make signoff, and it
+runs at commit ad93f79. ``scripts/eco_bench_case.sh OUT`` makes the patched copy, puts release 2.0's
 rtl/ back under the patched testbench, and runs the strobe test alone under a
 copy of signoff/cell_switch.toml whose design line names the copy. It passes
 only when the bench fails on the check of a clearing write at the edge of the
@@ -773,7 +775,9 @@ checks on release 2.1's netlists (runs/run27_release.rst).
 Metal fix checks, from release 2.1
 ==================================
 
-The layout of release 2.1 is checked by sign-off's ECO configuration
+These checks ran in make signoff at commit ad93f79 (run 27), and they stay in
+the tree, outside the build, for the next metal fix. The layout of release 2.1
+is checked by sign-off's ECO configuration
 (frozen, goals, equiv, rtl and the layout checks) and by the project's own
 checks below, all inside ``make signoff``.
 
