@@ -552,11 +552,11 @@ Lock lost, from release 2.1
 Release 2.1 raises the block revision in ID to 0x02 and adds STATUS bit 3
 (lock lost), which the slot timer sets when it drops lock and which a write to
 CONTROL with bit 1 set clears (Cell switch interface, section Control and
-status). Release 2.1 is a metal-only ECO on release 2.0's design, so rtl/ and
-tb/ stay as they are. The RTL change, the reference model and the testbench
-test are one patch, eco/revision_lock_lost.patch, which ``scripts/eco_source.sh
-OUT`` applies to a copy. The patch was generated with diff from a copy of
-release 2.0's rtl/ and tb/ to the edited copy.
+status). Release 2.1 was a metal-only ECO on release 2.0's design, and its RTL
+change, reference model and testbench test were one patch,
+eco/revision_lock_lost.patch, generated with diff from a copy of release 2.0's
+rtl/ and tb/ to the edited copy. Release 2.2 has the patch applied in rtl/ and
+tb/, with ID raised to 0x43535703.
 
 In the RTL, the slot timer passes its own drop condition out as lock_drop, with
 no register of its own, and register_port holds it in one new register,
@@ -770,6 +770,97 @@ These figures were made before the fix's layout existed. The ECO sign-off of
 run 27 (signoff/cell_switch_eco.toml) ran the bench, coverage and mutants on
 the patched copy again, and the gate-level simulation, the equivalence and rtl
 checks on release 2.1's netlists (runs/run27_release.rst).
+
+
+Flushes around a host cell, from release 2.2
+============================================
+
+A host cell is judged by its circuit lookup, and a flush of its queue after
+the lookup leaves its outcome alone (Cell switch interface, Host to switch).
+The inject run checks this around one cell of circuit 101 (valid, input 8,
+queue 1, cap 100), whose queue the active page never serves, so that an
+appended cell stays in its queue. Word 0 is taken at the end of slot cycle 3,
+and the run makes one write, at each edge from 7 before to 10 after the edge
+that takes word 0, for two kinds of write in turn:
+
+* a write of 1 to INJECT_FLUSH,
+* a write of 0 to CIRCUIT 101, which makes the circuit invalid and flushes
+  queue 1.
+
+For each trial the testbench works out, from the edges that the interface
+gives, whether the lookup read the valid entry and whether the queue was
+emptied before the append. It then checks INJECT_ACCEPTED (1 when the lookup
+read the valid entry), INJECT_DROP_INVALID (1 when it read the invalid one)
+and the count in QUEUE 1 (1 when the queue was emptied before the append, 0
+otherwise). Over the trials whose lookup read the valid entry, the count must
+fall from 1 to 0 exactly once. Each failure names the trial's case: circuit
+write before the lookup, flush before the lookup, flush between lookup and
+commit, or flush after the append. Between trials the circuit is restored,
+the queue flushed and both counters cleared.
+
+.. list-table:: Expected outcome, offsets in edges from the edge that takes word 0
+   :header-rows: 1
+   :widths: 18 14 40 28
+
+   * - write
+     - offsets
+     - queue 1 emptied
+     - accepted, drop-invalid, count
+   * - INJECT_FLUSH
+     - -7 to -2
+     - in slot cycle 3 before the lookup
+     - 1, 0, 1
+   * - INJECT_FLUSH
+     - -1 to +6
+     - in slot cycle 3 between lookup and commit
+     - 1, 0, 1
+   * - INJECT_FLUSH
+     - +7 to +10
+     - in slot cycle 3 of the next slot, after the append
+     - 1, 0, 0
+   * - CIRCUIT
+     - -7 to -5
+     - entry invalid before the lookup reads it
+     - 0, 1, 0
+   * - CIRCUIT
+     - -4 to +3
+     - between lookup and commit
+     - 1, 0, 1
+   * - CIRCUIT
+     - +4 to +10
+     - after the append
+     - 1, 0, 0
+
+The CIRCUIT write waits for slot cycle 4, so one made up to four edges before
+word 0 still changes the entry after the lookup has read it. A write between
+the lookup and the commit can empty the queue after the append (INJECT_FLUSH
+at +7 and +8, CIRCUIT at +4 to +7), because the flush waits for the next slot
+cycle 3, so the cases are named by the cycle in which the queue is emptied.
+The test uses only the ports and registers, so the gate-level check runs it on
+both netlists.
+
+``make check-bench-flush-case`` applies tests/cases/flush_drops_looked_cell.patch,
+which puts back release 2.1's drop of a looked-up cell whose queue is flushed
+before its commit, to a copy of the sources and runs the inject test on it. It
+passes only when the bench fails with an error on the check of a flush between
+lookup and commit. Its run before the layout of release 2.2 gave:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 1 items passed, 61 s
+   bench flush case: bench failed as expected, on the new check
+   ERROR: flush between lookup and commit, INJECT_FLUSH write 1 edge before word 0: INJECT_ACCEPTED reads 0, expected 1
+
+Every trial from -1 to +6 with INJECT_FLUSH and from -4 to +3 with CIRCUIT
+read accepted 0, drop-invalid 1 and count 0 on the old rule, and the bench's
+limit of 40 errors stopped the run. On release 2.2's RTL the bench passed (21
+of 21 items), the inject run took 1.98 s against 1.71 s before the test, and
+coverage (99.64% of lines, 99.18% of branches) and mutants (29 of 30, 19 of
+20, the same survivors) did not change.
+
+One row of the interface's Requests that meet, an enqueue and a flush of one
+queue in one cycle, cannot occur: flushes are made in slot cycle 3 and appends
+at the end of cycles 2, 5 and 7. No test reaches it.
 
 
 Metal fix checks, from release 2.1
