@@ -10,96 +10,65 @@ and you join it at its pins and at its M8 and M9 supply straps. The ports and
 registers are given in the Cell switch interface document, and the design in
 the Cell switch specification.
 
-These notes are for release 2.1, a metal-only fix on release 2.0's base,
-signed off by run 27: one ``make signoff`` from an empty build that rebuilt
-release 2.0, applied the fix to its final database, and ran sign-off and every
-own check on both. The section Release 2.1 says what the fix changes for you;
-the sections after it hold for both releases, with run 25's figures for
-release 2.0, which run 27 repeated. What is still open is listed at the end,
-with its figure.
+These notes are for release 2.2, a new base built again from synthesis,
+signed off by run 28 (one ``make signoff``). Its RTL is release 2.1's with a
+mended flush rule at the local port. The section Release 2.2 says what
+changed for you, and the sections after it hold for release 2.2 with run 28's
+figures unless they name another run. What is still open is listed at the
+end, with its figure.
 
 
-Release 2.1
+Release 2.2
 ===========
 
-Release 2.1 adds a revision byte to ID and a lock-lost flag to STATUS, made in
-metal alone on release 2.0's routed database with 15 of its spare cells. The
-base masks are release 2.0's.
+Release 2.2 carries release 2.1's register changes in its RTL and changes one
+behaviour of the local port. It is placed and routed again on the same
+outline, pins, floorplan, power grid and clock structure, with the same spare
+cells, none of them used.
 
-Registers
----------
+Registers and behaviour
+-----------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
-   * - register
-     - release 2.0
+   * - item
      - release 2.1
+     - release 2.2
    * - ID (0x0000)
-     - 0x43535701
-     - 0x43535702; the low byte is the block revision
-   * - CONTROL (0x0001)
-     - bit 0 requests a page commit
-     - bit 1 also clears lock lost; a write with both bits does both
-   * - STATUS (0x0002)
-     - bits 0 to 2, bit 3 reads 0
-     - bit 3 lock lost: set when the slot timer drops lock, kept through
-       reacquisition, cleared by CONTROL bit 1 and by a core reset
+     - 0x43535702
+     - 0x43535703
+   * - CONTROL bit 1, STATUS bit 3
+     - lock lost, made in metal
+     - the same behaviour, in the RTL
+   * - a host cell whose queue is flushed between its lookup and its commit
+     - dropped and counted in INJECT_DROP_INVALID
+     - appended after the flush and counted in INJECT_ACCEPTED, or dropped
+       and counted in INJECT_DROP_CAP if its queue is at its cap
 
-The Cell switch interface, section Control and status, gives the edges.
-Software that must tell the releases apart reads ID's low byte. No port, no
-other register and no timing at the pins changed.
-
-Masks changed
--------------
-
-Run 27 compared release 2.1's GDS with release 2.0's layer by layer:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - layer
-     - changed area (µm²)
-     - note
-   * - M1
-     - 0.0113
-     - only V1 landing pads at cell pins
-   * - V1, M2, V2, M3
-     - 0.063, 4.197, 0.342, 9.402
-     -
-   * - V3, M4, V4, M5, V5, M6
-     - 0.202, 11.163, 0.030, 1.594, 0.005, 0.296
-     -
-   * - every other layer
-     - 0
-     - wells, diffusion, poly, gate, local interconnect, V0, M7 to M9, V6
-       to V8, and every cell instance are release 2.0's
+The flush rule applies to a write to INJECT_FLUSH and to the flush caused by
+a CIRCUIT write alike (Cell switch interface, Local port). Software that
+stops a circuit by writing its entry invalid and then counts the cells that
+it sent must expect such a cell in its queue, and can flush the queue through
+INJECT_FLUSH afterwards. No port, register address or field changed, and the
+edges at the pins are those of the interface.
 
 Views changed
 -------------
 
-- cell_switch.gds, cell_switch.v and cell_switch.spef differ on the changed
-  nets and the used spares only; cell_switch.lef is the same file.
-- The timing models and constraints are written again from the fix's
-  database. The paths that the fix creates end inside the block, so no arc
-  at the ports changes by more than extraction noise; run 27's view check
-  passed, 55 checks of 55.
-- cell_switch_spares.csv has a use column, which marks the 15 spares that
-  the fix joined.
+Every view is written again from the new base. cell_switch.gds,
+cell_switch.v, cell_switch.spef and the timing models differ throughout, since
+the design was placed and routed again. cell_switch.lef is written from the
+same outline, pins and supply straps. cell_switch_spares.csv lists the same
+442 cells in the same 26 clusters at their new places, with no spare used.
 
-Spares used and left
---------------------
+Release 2.1
+-----------
 
-Cluster c19, at (246.4, 93.1) µm beside the register port, gave 12 of its
-15 spares (AOI21, OAI21, AOI22, OAI22, both NAND2, both NOR2, both INV, the
-XNOR2 and one flip-flop); its BUFx2, XOR2 and second flip-flop are left.
-Cluster c15, at (244.4, 55.0) µm, gave both NAND2 and one NOR2. The other 24
-clusters are untouched, and every point of the rows is still within 55 µm of
-an unused spare of each kind. The new flip-flop is clocked from
-clknet_leaf_49_clk_core_rib_3, is in no scan chain, and leaves the chains,
-shift time and patterns as they were.
+Release 2.1 (commit ad93f79) made the lock-lost change in metal alone on
+release 2.0's routed database with 15 of its spare cells. Its integration
+notes are in that commit.
 
 
 Release 2.0
