@@ -1,6 +1,7 @@
-# Drive the longest buffered signal net from a BUFx2
-# The net of the most loads that a BUFx24 drives (a 145-load net of the local injection port in run 23) then has far
-# slower edges than any Liberty limit allows, so the ECO's final check must fail on the slew limit.
+# Drive the signal net of the most loads that a buffer drives from a BUFx2
+# That net (a 145-load net of the local injection port behind a BUFx24 in run 23, a 101-load net of the register port
+# behind a BUFx10 in run 28) then has far slower edges than any Liberty limit allows, so the ECO's final check must
+# fail on the slew limit.
 set block [ord::get_db_block]
 set best ""
 set best_loads 0
@@ -9,7 +10,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![string match BUFx24_* [[[$driver getInst] getMaster] getName]] } {
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
   set loads [expr { [llength [$net getITerms]] - 1 }]
@@ -19,7 +20,7 @@ foreach net [$block getNets] {
   }
 }
 if { $best == "" } {
-  error "no signal net is driven by a BUFx24"
+  error "no signal net is driven by a buffer"
 }
 set inst [$best getInst]
 $inst setDoNotTouch 0
