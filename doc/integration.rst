@@ -61,7 +61,12 @@ Every view is written again from the new base. cell_switch.gds,
 cell_switch.v, cell_switch.spef and the timing models differ throughout, since
 the design was placed and routed again. cell_switch.lef is written from the
 same outline, pins and supply straps. cell_switch_spares.csv lists the same
-442 cells in the same 26 clusters at their new places, with no spare used.
+442 cells in the same 26 clusters, with no spare used. In the timing models
+clk_core reaches the port registers at 298.7 ps on average at SS (sign-off's
+port-register mean; 241.4 ps at TT, 212.2 ps at FF), against 297.6 ps in
+release 2.0, and the latest sink at 347.1 ps (338.4 ps in release 2.0); the
+constraints' -reference_pin registers are named again for the new tree.
+Time your level with release 2.2's models.
 
 Release 2.1
 -----------
@@ -114,8 +119,8 @@ Every view is written from the new base. Compared with release 1.2's views
   clocks, which come through the same branches.
 - cell_switch_spares.csv is new (Spare cells below).
 
-Time your level with the release 2.0 models; the figures of the other
-sections are run 25's.
+These were release 2.0's changes against release 1.2; its figures are run
+25's.
 
 Spare cells
 -----------
@@ -134,7 +139,7 @@ section Spare cells, derives the kinds, counts and distances.
 
 cell_switch_spares.csv among the hand-off views lists each spare (kind,
 instance, cell, cluster, lower-left corner in µm, orientation); the
-repository keeps the copy of run 25 as doc/spare_cells.csv. The cells are
+repository keeps the copy of run 28 as doc/spare_cells.csv. The cells are
 named spare_<cluster>_<kind>_<n> and spare_<cluster>_tielo or _tiehi, so that
 ``get_cells spare_*`` finds them. Every input is on its own cluster's tie,
 every output is open, the combinational spares and ties are dont_touch, and
@@ -252,27 +257,30 @@ SS, also run at FF for this table).
      - FF earliest (ps)
      - FF latest (ps)
    * - rising-edge registers
-     - 276.1
-     - 351.5
-     - 198.0
-     - 256.1
+     - 280.5
+     - 347.1
+     - 199.4
+     - 254.4
    * - falling-edge registers (TX launch)
-     - 300.3
-     - 313.2
+     - 304.8
+     - 312.3
      - 210.0
-     - 221.3
+     - 216.8
    * - SRAM and register-file clocks
-     - 277.7
-     - 308.7
-     - 195.2
-     - 221.6
+     - 267.9
+     - 287.7
+     - 187.3
+     - 204.2
 
-The specification's limit on insertion is 350 ps at SS. In release 2.0 the
-latest sinks, crossbar output registers, come at 351.5 ps, 1.5 ps over it
-(open, see Open items); releases 1.1 and 1.2 had 328.5 and 330.5 ps. The skew
-of 75.4 ps at SS is within its 80 ps limit, and 60.9 ps at FF. The earliest
-sinks are TX launch flip-flops of lane 7 at SS and a schedule SRAM's clock at
-FF. The timing models' arcs count from the clk_core pin and so include this
+The figures are run 28's: SS from make signoff's target check, FF from the
+same script run once more at FF on the final database and its SPEF (the
+script then also reports its corner check as failed, since its limits hold
+at SS). The specification's limit on insertion is 350 ps at SS. In release
+2.2 the latest sinks, crossbar input and output registers, come at 347.1 ps,
+2.9 ps inside it; release 2.0 had 338.4 ps, releases 1.1 and 1.2 328.5 and
+330.5 ps. The skew of 79.2 ps at SS is within its 80 ps limit by 0.8 ps, and
+67.1 ps at FF; both margins are listed under Open items. The earliest sinks
+are schedule SRAM clocks at both corners. The timing models' arcs count from the clk_core pin and so include this
 insertion. Balance your tree against the block's port timing in the models
 rather than against one figure of the table.
 
@@ -334,7 +342,7 @@ root, so the skew between a data pin and its tx_fclk<i> is set inside the
 block and shared clock path earns its credit down to the lane root. The
 forwarded clock's own pin has one more buffer, which puts its edge near the
 middle of the data edges. After routing, the output stages were tuned by
-threshold-voltage swaps within the same cells (90 swaps in all), which moved
+threshold-voltage swaps within the same cells (98 swaps in run 28), which moved
 the pins' edges by a few picoseconds without changing a wire. The RX pins are center-aligned DDR. The capture
 flip-flops of a lane are two buffers from its rx_fclk<i> pin, and each data
 bit reaches its flip-flop through its port buffer and two delay buffers. Keep the 35 wires of each lane matched in length and load between the
@@ -357,18 +365,19 @@ it on the final database with its SPEF:
 
 .. include:: lane_margins.rst
 
-The table is release 2.0's, from run 25. Against release 1.2's (run 19),
-every lane's worst margin is the same or larger: RX setup slack at SS at least
-78.2 ps (76.2), RX hold slack at least 131.7 ps (130.0), the TX skew margin
-at least 12.5 ps at SS (11.7) and 34.7 ps at FF (33.6).
+The table is release 2.2's, from run 28. Against release 2.0's (run 25,
+which release 2.1 kept), the worst RX margins are smaller and the worst TX
+margin at SS larger: RX setup slack at SS at least 74.6 ps (78.2), RX hold
+slack at least 122.4 ps (131.7), the TX skew margin at least 12.7 ps at SS
+(12.5) and 34.0 ps at FF (34.7).
 
-In run 25 every lane meets both targets at SS and FF. The RX skew is +2.6 to
-+27.3 ps at SS and -8.5 to +3.6 ps at FF, and the TX skew -47.5 to +25.5 ps at
-SS and -25.3 to +15.2 ps at FF. RX setup slack is 78.2 to 87.3 ps and hold
-slack 131.7 to 138.1 ps at SS. Sign-off's own window for the TX pins, ±60 ps
+In run 28 every lane meets both targets at SS and FF. The RX skew is -5.2 to
++34.0 ps at SS and -15.5 to +5.4 ps at FF, and the TX skew -47.3 to +25.1 ps at
+SS and -26.0 to +14.5 ps at FF. RX setup slack is 74.6 to 82.6 ps and hold
+slack 122.4 to 135.6 ps at SS. Sign-off's own window for the TX pins, ±60 ps
 less its uncertainties, is tighter on the lag side. Every pin meets it in run
-25, whose worst setup slack at SS is +4.5 ps (releases 1.1 and 1.2: 3.7 ps, at
-a TX pin).
+28, whose worst setup slack at SS is +4.9 ps, at tx_data0[14] (release 2.0:
++4.5 ps).
 
 
 Resets
@@ -458,7 +467,10 @@ flip-flops of one clock and edge.
      - rx_fclk<i>, rising
      - 236
 
-That is 12,864 flip-flops (run 25, as in releases 1.1 and 1.2; the 52 spare flip-flops are in no chain), and the longest chain shifts in 7.39 µs at 100 MHz.
+That is 12,865 flip-flops (run 28; 12,864 in releases 1.1 to 2.0, and release
+2.1's lock-lost register was a spare flip-flop outside the chains; the 52
+spare flip-flops are in no chain), and the longest chain shifts in 7.39 µs at
+100 MHz.
 Every scan flip-flop of the kit passes its value inverted, so a bit leaves
 scan_out[k] inverted once for every flip-flop of chain k. The shift through
 every chain is simulated on the final database by scripts/scan_shift.tcl.
@@ -467,8 +479,8 @@ every chain is simulated on the final database by scripts/scan_shift.tcl.
 Power
 =====
 
-On the sustained workload of the testbench, the block draws 119.1 mW at SS
-(run 25; 119.0 mW in releases 1.1 and 1.2)
+On the sustained workload of the testbench, the block draws 119.0 mW at SS
+(run 28; 119.1 mW in release 2.0, 119.0 mW in releases 1.1 and 1.2)
 (the power check of signoff). That figure takes the specification's assumed macro power
 (3 mW for each 256x64, 5 mW for each 256x128 and 2 mW for each 64x64 macro)
 on top of the macro views' own clock-pin energy, and rests on typical-only
@@ -486,11 +498,14 @@ The analysis feeds each bump at points every 2 µm along those straps.
 
 The specification's 3% is the block's own share, from the pads to the cell
 rails, and drop above the pads is yours. If your bumps do not land as assumed,
-the drop must be computed again. In run 25 the static drop at SS was 2.02% on
-VDD and 2.43% on VSS with the pad feed above (signoff ir), both worst at a
-clock leaf buffer, clkbuf_4_5__f_clk_core_rib_1 at (125.9, 20.0) µm in the
-south band beside lane 3's register file; release 1.1 had
-1.58% and 1.99%. The cause of the rise was not isolated. With one point a
+the drop must be computed again. In run 28 the static drop at SS was 1.79% on
+VDD and 1.91% on VSS with the pad feed above (signoff ir), worst on VDD at a
+clock leaf buffer, clkbuf_4_5__f_clk_core_rib_1 at (125.9, 23.5) µm in the
+south band beside lane 3's register file, and on VSS at lane 5's register
+file at (204.1, 30.1) µm. Release 2.0 (run 25) had 2.02% and 2.43%, both at
+that clock buffer on the end of a row that no strap reaches (the
+power grid leaves up to 5.3 µm of rail past the last strap beside each
+register file; see Open items), and release 1.1 had 1.58% and 1.99%. With one point a
 bump, the same grid gave 2.92% and 2.35% on a copy of run 8's database, which
 still keeps the block within 3%, with little margin.
 
@@ -541,7 +556,7 @@ The constraints name the block's internal pins and instances, so they serve
 to time the netlist with its SPEF, and the timing models take their place at
 your level. Read that way in OpenSTA at SS, the functional constraints of run
 8 gave a worst setup slack of -40.1 ps and a worst TX hold slack of -3.0 ps,
-the same as sign-off. On run 14 the views passed all 55 checks, in run 19 those of both releases did, and in run 25 the views of release 2.0 passed all 55 within make signoff. The fill, tap and decap cells have no timing view and
+the same as sign-off. On run 14 the views passed all 55 checks, in run 19 those of both releases did, in run 25 the views of release 2.0 passed all 55 within make signoff, and in run 28 those of release 2.2 did. The fill, tap and decap cells have no timing view and
 are read as black boxes.
 
 The check compares each view with the database and fails on any difference:
@@ -557,8 +572,8 @@ The check compares each view with the database and fails on any difference:
        pins; the VDD and VSS shapes against the M8 and M9 straps; an
        obstruction over the outline on every layer below M8
    * - netlist
-     - ports bit by bit with their directions; instances by master, 195,932
-       in all (run 25)
+     - ports bit by bit with their directions; instances by master, 195,542
+       in all (run 28)
    * - timing models
      - ports bit by bit against the netlist; an arc from an input to every
        output; the mean clock-to-output falling from SS to TT to FF
@@ -580,7 +595,7 @@ the constraints), and each of them must make its own view's check fail.
 Open items
 ==========
 
-These items are open in run 27 (releases 2.0 and 2.1), each with its figure.
+These items are open in run 28 (release 2.2), each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -589,16 +604,26 @@ These items are open in run 27 (releases 2.0 and 2.1), each with its figure.
    * - item
      - figure
    * - placed cells
-     - 75,429 standard cells in release 2.0 (74,995 in release 1.2) against
-       about 50,000 planned, in the planned outline at 55.7% utilization
+     - 75,262 standard cells in release 2.2 (75,429 in release 2.0) against
+       about 50,000 planned, in the planned outline at 55.6% utilization
    * - macro views
      - the SRAM and register-file views are typical-only, so every figure at
        SS and FF that passes through a macro, and the power, is an estimate
+   * - clk_core insertion and skew
+     - 347.1 ps against 350 ps and 79.2 ps against 80 ps at SS (release 2.0:
+       338.4 and 70.4 ps); a fix that adds a clock buffer or a leaf load must
+       measure both again
    * - static IR drop
-     - 2.43% on VSS at SS against the specification's 3% (1.99% in release
-       1.2), worst at a clock leaf buffer at (125.9, 20.0) µm beside lane 3's
-       register file; the cause of the rise over release 1.2 is not isolated
+     - 1.91% on VSS and 1.79% on VDD at SS against 3%; the rows beside each
+       register file end up to 5.3 µm past the last strap joined to their
+       rails, which gave release 2.0's 2.43% at a clock buffer on such a row
+       end, and the next base is to add a strap there
+   * - spare reach in the register port
+     - 85% of the register port's cells (8,242 of 9,722) stand at x 200 to
+       271 µm, y 46 to 95 µm, outside the region drawn for its 29 µm spare
+       reach, so there the spares are within 55 µm, not 29 µm
    * - slew margin
-     - the worst signal slew at FF is 318.8 ps against the Liberty limit of
-       320 ps, at the far end of a 120 µm net with 26 loads from the register
-       port; a fix that loads that net further must drive it again
+     - the worst signal slew is 310.2 ps at SS against the Liberty limit of
+       320 ps, at the scan input of an RX capture flip-flop of lane 2
+       (g_lane_rx[2].u_lane_rx/fall_data[23]); a fix that loads that net
+       further must drive it again

@@ -851,9 +851,12 @@ lookup and commit. Its run before the layout of release 2.2 gave:
    bench flush case: bench failed as expected, on the new check
    ERROR: flush between lookup and commit, INJECT_FLUSH write 1 edge before word 0: INJECT_ACCEPTED reads 0, expected 1
 
-Every trial from -1 to +6 with INJECT_FLUSH and from -4 to +3 with CIRCUIT
-read accepted 0, drop-invalid 1 and count 0 on the old rule, and the bench's
-limit of 40 errors stopped the run. On release 2.2's RTL the bench passed (21
+In make signoff of run 28 the case failed in the same way (90 s). In both
+runs every trial from -1 to +6 with INJECT_FLUSH and from -4 to +1 with
+CIRCUIT read accepted 0, drop-invalid 1 and count 0 on the old rule, and the
+bench's limit of 40 errors stopped the run in the CIRCUIT trial at +1, so the
+CIRCUIT trials at +2 and +3 and the trials after them were not run on the old
+rule. On release 2.2's RTL the bench passed (21
 of 21 items), the inject run took 1.98 s against 1.71 s before the test, and
 coverage (99.64% of lines, 99.18% of branches) and mutants (29 of 30, 19 of
 20, the same survivors) did not change.

@@ -269,6 +269,15 @@ read.
      - 0
      - 0 router violations, 0 markers outside the stock classes
      - 75,429 cells, 15 spares used, 35 nets rerouted; every own check passes
+   * - 28, release 2.2: make views of 8a5f526 from an empty build, then make signoff of 75f0b39 on it
+     - 75f0b39 (design stages from 8a5f526's inputs); one own case mended at 1c616c7
+     - every stage to GDS and views (104 min), sign-off with --record and --release, own checks (64 min)
+     - +4.91 at SS; SIGNOFF PASS (28 passed), --release SIGNOFF PASS (29 passed)
+     - 0
+     - +4.74 at SS, +1.41 at FF (both modes)
+     - 0
+     - 0 router violations, 0 markers outside the stock classes
+     - 75,262 cells, 442 spares, none used; clk_core insertion 347.1 ps, skew 79.2 ps; every own check passes but the routed-fix slew case, mended at 1c616c7 and rerun
 
 The records below give the cause and the fix of each.
 
@@ -297,3 +306,4 @@ The records below give the cause and the fix of each.
    run25_release
    run26_eco_trials
    run27_release
+   run28_release

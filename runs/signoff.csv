@@ -2,20 +2,20 @@ name,figure,value
 cell_switch,bench_cycles_per_cell,8
 cell_switch,bench_window_from_ns,92759.8
 cell_switch,bench_window_to_ns,108177
-cell_switch,cell_area_um2,11443.4
+cell_switch,cell_area_um2,11415.5
 cell_switch,core_area_um2,40646.7
 cell_switch,die_area_um2,42512.9
 cell_switch,excepted_endpoints,3092
 cell_switch,exceptions,42
-cell_switch,hold_slack_ns,0.001638
+cell_switch,hold_slack_ns,0.001407
 cell_switch,max_delays_ns,14.941
 cell_switch,multicycles,-1
 cell_switch,period_ns,0.941
-cell_switch,power_mw,119.096
-cell_switch,setup_slack_ns,0.004544
-cell_switch,synth_cells,72338
-cell_switch,timed_endpoints,55526
-cell_switch,wire_length_um,678354
+cell_switch,power_mw,119.044
+cell_switch,setup_slack_ns,0.004908
+cell_switch,synth_cells,72186
+cell_switch,timed_endpoints,55530
+cell_switch,wire_length_um,679411
 cell_switch-eco,bench_cycles_per_cell,8
 cell_switch-eco,bench_window_from_ns,92759.8
 cell_switch-eco,bench_window_to_ns,108177
